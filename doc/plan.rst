@@ -1,0 +1,358 @@
+milksnake specification
+=======================
+
+milksnake is the tone reproduction engine of a laser press controller. One
+engine serves one colour separation. It takes the screened contone stream
+of a 4,096-pixel scan stripe, two pixels per clock, corrects dot gain by
+tone, local coverage and screen, and sends two 12-bit laser pulse codes per
+clock to the imaging-head serializer. It is a flat block in IHP SG13G2 with
+15 SRAM macros, and runs at 118 MHz.
+
+This document is the specification: the data path and its arithmetic, the
+pipeline, memories, clocks and resets, and the floorplan. What you see at
+the ports and registers is in ``interface.rst``. The design review and its
+tests are in ``design_review.rst``, and the notes for chip integration in
+``integration.rst``.
+
+Data path
+---------
+
+The engine has two pixel lanes, one for each pixel of a pair. Each centre
+pixel goes through the same four steps:
+
+1. The window unit forms the 5x5 window around the pixel, thresholds it,
+   matches it against the templates and sums it.
+2. The curve stage interpolates the corrected tone in the screen's curve,
+   by tone and coverage.
+3. The exposure stage turns the corrected tone into an exposure value for
+   the template's class.
+4. The modulator turns the exposure value, with the residual and the
+   trailing edge carried from the previous pixel, into a pulse width and a
+   justification.
+
+Both lanes share the window registers and the modulator, whose loop takes
+pixel 0 and then pixel 1 of a pair in one cycle.
+
+Window unit
+~~~~~~~~~~~
+
+The window of a centre pixel ``(x, y)`` holds the tones of pixels
+``x-2 .. x+2`` of lines ``y-2 .. y+2``. Pixels outside the page or beyond
+either end of the line read as 0. Window bit ``i = 5 r + c`` belongs to row
+``r`` (0 is line ``y-2``) and column ``c`` (0 is pixel ``x-2``), so the
+centre is bit 12.
+
+- Window bit: 1 when the pixel's tone is at least THRESHOLD.
+- Template ``t`` matches when it is enabled and every bit that its care
+  mask selects equals its pattern: ``((bits ^ pattern) & mask) == 0``.
+- The lowest-numbered matching template gives the class and the hint. When
+  none matches, DEFAULT_CLASS gives them.
+- Coverage: the sum of the 25 tones, divided by 25 and truncated, 0 to 255.
+- Screen: the tag of the centre pixel.
+
+Curve
+~~~~~
+
+Each screen has a curve of 32 tone nodes by 16 coverage nodes, 16 bits
+each. For tone ``t`` and coverage ``v`` of the centre pixel:
+
+.. code-block:: text
+
+   ti = t >> 3        tf = t & 7       (tf = 0 when ti = 31)
+   ci = v >> 4        cf = v & 15      (cf = 0 when ci = 15)
+   N(a, b)            node of the screen, tone node a, coverage node b;
+                      a node index past 31 or 15 names the last node
+   la = N(ti, ci)   * (8 - tf) + N(ti+1, ci)   * tf
+   lb = N(ti, ci+1) * (8 - tf) + N(ti+1, ci+1) * tf
+   m  = la * (16 - cf) + lb * cf
+   corrected = m >> 7                  (16 bits, truncated)
+
+In the last cell of an axis the fraction is 0, so the node's own value is
+taken and the unused corner's read is free.
+
+Exposure
+~~~~~~~~
+
+The exposure table has 64 tone steps. Each step holds four class fields,
+each a 10-bit base width and a 6-bit slope. With step ``corrected[15:10]``
+and the field of the template's class, the exposure value, in 1/64 of a
+width step, is
+
+.. code-block:: text
+
+   X = base * 64 + slope * corrected[9:4]          (0 to 69,441, 17 bits)
+
+Modulator
+~~~~~~~~~
+
+The modulator carries three values from pixel to pixel: the residual
+``R`` (0 to 63, in 1/64 of a width step), the trailing edge ``T`` of the
+previous pulse (10 bits) and the previous justification ``P`` (2 bits).
+All three are 0 at the first pixel of every output line. Pixel 0 of a pair
+uses the state that pixel 1 of the previous pair left, and pixel 1 uses
+pixel 0's.
+
+.. code-block:: text
+
+   J  = 1 (left)    if hint = 1, or hint = 0 and T >= JOIN_EDGE
+        2 (centre)  if hint = 2, or hint = 0 and T <  JOIN_EDGE
+        3 (right)   if hint = 3
+   C  = R                                   (revision A)
+   C  = min(R, 32)  if CLAMP and J != P,
+        R           otherwise               (revision B)
+   E  = X + (CARRY ? C : 0)
+   W  = min(E >> 6, 1023)
+   R' = E & 63      if E >> 6 <= 1023, else 63
+   T' = 0           if W = 0
+        W           if J = 1
+        512 + W/2   if J = 2  (W/2 truncated)
+        1023        if J = 3
+   P' = J
+   pulse code = {J, W}
+
+Truncation leaves ``R'`` between 0 and 63 whenever the width is not
+clamped, and a clamped width saturates it at 63, so a saturated pixel never
+carries more than one width step into the next. Revision B clamps the
+carried residual to half a width step, either way, before it is added,
+when the justification changes. With R never negative, only ``min(R, 32)``
+acts.
+
+Because ``R`` has six bits, the sum splits into a carry-in and a 6-bit
+add: ``E >> 6 = (X >> 6) + carry`` with ``carry = ((X & 63) + C) >= 64``.
+The loop therefore precomputes ``X >> 6``, ``(X >> 6) + 1`` and their
+clamped widths and trailing edges in the cycle before, and the chained loop
+holds only two 6-bit adds, a select and the comparison with JOIN_EDGE.
+
+Stream control
+--------------
+
+Positions
+~~~~~~~~~
+
+The stream control unit turns transfers into positions (see
+``interface.rst``, Stream positions) and keeps two counters of lines:
+
+- the input line ``gi``, whose pairs are written to line buffer
+  ``gi mod 4`` and tag half ``gi mod 2``;
+- the position line ``gp``, whose windows read rows ``gp-4 .. gp-1`` from
+  the four buffers and row ``gp`` from the input.
+
+They are equal except in a flushed page tail, where the flush positions
+advance ``gp`` alone. After a flush the input line takes up its own
+counter again, and since the next page's first two lines complete no
+windows, the two counters meet at the next page's line 2.
+
+The page-line count ``v`` of the window's page (saturating at 7) and the
+tail index give each window row's mask. Row ``r`` (line ``v - 4 + r`` of the
+page) is kept when ``v - 4 + r >= 0`` and, in tail line ``k`` (1 or 2), when
+``r <= 4 - k``. Columns beyond the line's ends are masked by the padding
+position and by clearing the window at the turnaround.
+
+Line structure
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of a line
+     - position
+     - pix_ready
+     - buffer accesses
+   * - 0 to 2047 (with a source that never stalls)
+     - pairs 0 to 2047
+     - high
+     - read word ``w+1`` of all line buffers and the tag buffer at pair
+       ``4w+1``; write word ``w`` of buffer ``gi mod 4`` and of the tag
+       half at pair ``4w+4``
+   * - 2048
+     - padding position 2048
+     - low
+     - write word 511
+   * - 2049
+     - turnaround
+     - low
+     - read word 0 for the next line
+
+Every macro then sees at most one read and one write in any four
+positions, never in the same cycle, and each write follows the read of
+the same word by at least three positions.
+
+Pipeline
+--------
+
+Every stage is a register-to-register step at 118 MHz. Each SRAM output is
+captured by a register with no logic in front of it, placed at the macro's
+pins, because the read access is 6.48 ns at the slow corner against an
+8.474 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - edge
+     - unit
+     - what is registered
+   * - 0
+     - input
+     - the position: the transferred pair, its tags and flags, or a padding
+       or flush position; the line buffer words are staged ahead
+   * - 1
+     - window
+     - 5x6 window registers (two lanes share six columns), centre tags
+   * - 2
+     - window
+     - thresholded bits, column sums
+   * - 3
+     - window
+     - box sums, match bits of every template for both lanes
+   * - 4
+     - window
+     - template priority: class and hint; coverage = box sum / 25
+   * - 5
+     - curve
+     - bank addresses of the four corners, tone and coverage fractions
+   * - 6 to 7
+     - curve
+     - SRAM read, node values captured at the pins
+   * - 8 to 9
+     - interpolation
+     - tone-direction lerps, then the coverage-direction lerp: corrected
+       tone
+   * - 10
+     - exposure
+     - table address, carried toward the modulator
+   * - 11 to 12
+     - exposure
+     - SRAM read, word captured at the pins
+   * - 13
+     - exposure
+     - transport stage toward the modulator (lane 1 crosses the die, lane 0
+       matches it)
+   * - 14
+     - exposure
+     - class field selected, exposure value formed and split for the loop
+   * - 15
+     - modulator
+     - the chained loop for pixel 0 then pixel 1
+   * - 16
+     - output
+     - pulse_code and pulse_valid
+
+The latency from a position to its pulse codes is therefore 16 cycles,
+against the specification's limit of 18. Every stage carries a valid bit,
+and stages run every cycle, so a stall of the source leaves gaps in the
+output but never changes the latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - instances
+     - use
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - u_tone_ram_0 .. 3
+     - tone line buffers, one line each, eight pixels (four pairs) a word
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - u_tag_ram
+     - tags of two lines, a line in each half word, written with the bit
+       mask
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 8
+     - u_lane_0, u_lane_1: u_bank_00 .. u_bank_11
+     - curve banks, four a lane
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 2
+     - u_lane_0, u_lane_1: u_exposure_ram
+     - exposure tables, one a lane
+
+A curve node ``(a, b)`` of screen ``s`` goes to bank ``u_bank_{a&1}{b&1}``
+at address ``{s, a >> 1, b >> 1}``. The four corners of any cell then sit
+in four different banks and are read in one cycle. Both lanes hold the
+same nodes, and an AXI write goes to both. Exposure step ``q`` is word
+``q``, with class field ``k`` in bits ``[16k+15:16k]``.
+
+Each macro type sits behind its own wrapper, which ties A_DLY to 1 as the
+kit's datasheet asks, holds the BIST port off and drives the bit mask. The
+tables are reached from AXI only while the engine is idle (see
+``interface.rst``, Table access), so a streaming read and a table access
+never meet on one port.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - registers
+   * - core_clk
+     - core_clk
+     - 8.474 ns (func), 40 ns (shift)
+     - pipeline, line buffers, stream control, counters
+   * - axi_clk
+     - s_axi_aclk
+     - 16.948 ns (func), 40 ns (shift)
+     - AXI slave, registers, templates
+
+Both clocks come from one source, with the rising edges of axi_clk on every
+other rising edge of core_clk. The SDC creates them on their ports with a
+common origin, and paths between them are timed with one core period. The
+core learns the phase of axi_clk by comparing a toggle register of the AXI
+domain with its own copy taken one core cycle earlier: when the two are
+equal, the next core edge is also an AXI edge. An AXI request into the core
+(a table access, a counter clear) is held for one axi_clk cycle and acts
+only at that edge. Each core event (line done, page done, framing error)
+is counted in the core domain, which the AXI side reads as levels.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted by
+     - released
+     - clears
+   * - core reset
+     - core_rst_n or s_axi_aresetn low
+     - two core_clk edges after both are high
+     - stream control, line buffer pointers, pipeline, modulator, the
+       table port, the idle status
+   * - core register reset
+     - s_axi_aresetn low
+     - two core_clk edges after it is high
+     - counters and the sticky framing error
+   * - AXI reset
+     - s_axi_aresetn low
+     - two axi_clk edges after it is high
+     - the AXI slave, registers, templates
+
+The core's status (IDLE, HALTED), which the core reset clears
+asynchronously, reaches the AXI domain through a two-stage synchronizer.
+The minimum length of each reset, 4 axi_clk cycles, covers the two
+synchronizer stages and the two-cycle table access handshake.
+
+Size
+----
+
+The trial synthesis counts the cells, and TEMPLATE_COUNT is set from it
+within 16 to 36 (see Size decision below).
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow: line buffers in a north band, the
+window unit and matchers in the centre, the curve clusters in the south
+centre and south east, the exposure tables and modulator in the south
+west next to the clock and pulse pins, and the registers against the AXI
+pins on the east edge. The sizes are derived in Floorplan sizes below
+once the trial synthesis has fixed the cell area.
