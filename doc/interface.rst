@@ -350,9 +350,13 @@ exposure write goes to both lanes' tables; reads return lane 0's.
 
 A table access is refused unless, when it is decided, STATUS.IDLE is set
 and CONTROL.ENABLE is clear. A refused access responds SLVERR, returns 0
-and has no effect on any table or on the image. An access that a core
-reset overlaps responds SLVERR. A read then returns 0, and a write may or
-may not have taken effect. From the rise of core_rst_n, table accesses are
+and has no effect on any table or on the image. The table operation of an
+accepted access ends at the third rising edge of s_axi_aclk after the
+edge that accepted its address. A core reset asserted before that edge
+makes the access respond SLVERR. A read then returns 0, and a write may or
+may not have taken effect. A core reset asserted at or after that edge,
+while the response waits, finds the operation complete, and the response
+may be OKAY or SLVERR. From the rise of core_rst_n, table accesses are
 refused for at least 3 and at most 8 axi_clk cycles, after which IDLE is
 set if the engine is stopped.
 
@@ -361,9 +365,10 @@ AXI4-Lite behaviour
 
 The slave serves one transaction at a time. It takes a write when both
 its address and its data are valid, and asserts AWREADY and WREADY
-together. If a write and a read are both waiting in the same cycle, the
-write is served first, so a read of the same address returns the new
-value. Otherwise transactions are served in the order they arrive. A
+together. A write is waiting only when both AWVALID and WVALID are high,
+so an address alone does not hold back a read. If a write and a read are
+both waiting in the same cycle, the write is served first, so a read of the
+same address returns the new value. Otherwise transactions are served in the order they arrive. A
 register access responds within 4 axi_clk cycles of its acceptance and a
 table access within 12. The master may hold BREADY or RREADY low for as
 long as it likes.

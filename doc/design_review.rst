@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had taken no
+part in it and saw only the requirements and the plan. Each worked
+concrete cases through it and reported the faults that they could show. A
+second reading of the plan, also from the requirements alone, added cases
+S1 to S5. The table keeps each failing case, its severity, the fix and the
+bench run or flow run that covers it. Bench runs are named by their
+plusargs (``test=NAME``) in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two pages, source always valid: flushing two padding lines after
+       each page end put 6,147 cycles between the first pairs of two
+       lines, against 2,079, and the last rows could not meet 18 cycles of
+       latency.
+     - serious
+     - Pages stream back to back. The old page's last two lines complete
+       their windows during the next page's first two lines, with the rows
+       below the page masked. Latency counts from the window's position.
+       Padding lines come only when the source has nothing after the page.
+     - bench ``test=workload`` (line_cycles and latency across page
+       boundaries, then a flushed last tail)
+   * - R2
+     - Base 1023, slope 63 and corrected tone [9:4] = 63 give E = 69,441.
+       W clamps at 1023 and R grew by 3,969 a pixel. With rounding, R
+       stayed within plus or minus 32, so revision B's clamp never acted.
+     - serious
+     - W is truncated, so R lies in 0 to 63 when W is not clamped, and R
+       saturates at 63 when it is.
+     - bench ``test=saturation``; revision B's bench (with the ECO)
+   * - R3
+     - Software clears ENABLE at pair 100 and writes a curve node while
+       the line finishes. The single port loses a read or the write.
+     - serious
+     - Table access only while STATUS.IDLE is set and ENABLE is clear,
+       otherwise SLVERR with no effect.
+     - bench ``test=tables``
+   * - R4
+     - s_axi_aresetn falls at pair 500. The registers reset while the core
+       keeps accepting the line.
+     - serious
+     - The core's reset synchronizer takes both resets, so pix_ready
+       falls with the AXI reset. Status that a core reset clears reaches
+       the AXI side through two-stage synchronizers.
+     - bench ``test=core_reset``, ``test=axi_reset``,
+       ``test=reset_length``; sign-off crossings
+   * - R5
+     - A one-cycle line-done pulse counted in the axi_clk domain is lost
+       on an odd core edge, and a one-cycle AXI strobe acts on two core
+       edges.
+     - serious
+     - Counters and sticky status live in the core domain and are read as
+       levels. AXI requests into the core act on one phase-qualified edge.
+     - bench ``test=counters``
+   * - R6
+     - Tone 255 gives tone index 31 and fraction 7. The clamped upper
+       corner is node 31 in the same bank, so a fixed bank swap reads node
+       30.
+     - serious
+     - In the last cell of each axis the fraction is forced to 0.
+     - bench ``test=curve_edges``
+   * - R7
+     - When pair 4w+4 is accepted the words move on, but the centre pair
+       4w+3 still needs the tags of word w.
+     - serious
+     - Tags are staged and shifted with the tone columns.
+     - bench ``test=curve_edges`` (a tag that changes at every word)
+   * - R8
+     - Metal5 straps parallel to the SRAMs' Metal4 supply bars, and VDD!
+       only in the bottom 38.8 um of each macro: no macro supply pin is
+       reached.
+     - serious
+     - Metal5 runs east-west, with a strap inside each macro's VDD! band
+       and others across VDDARRAY!. TopMetal1 north-south straps are the
+       block's pins.
+     - the flow fails on an unconnected supply; sign-off macros, grid and
+       ir
+   * - R9
+     - 3.4 mm from the south-west clock pin to the far corner: a stock
+       tree spends 2.2 to 4 ns on the wire. A clock gate with eight loads
+       has 186 ps of slew at typical.
+     - serious
+     - A planned trunk of strong buffers every 400 to 500 um, then
+       balanced branches. Each clock gate drives at most six flops or a
+       buffer.
+     - the project's insertion and skew script; sign-off clocks
+   * - R10
+     - The plan's estimate is about 14,700 cells at 32 templates, and 36
+       templates give only about 15,400, against 30,000.
+     - serious
+     - Count at trial synthesis, set TEMPLATE_COUNT within 16 to 36,
+       record the corrected size and size the outline from it.
+     - trial synthesis record in ``runs/``
+   * - R11
+     - Row 1 of LB0, LB1 and the tag buffer covers 2,065.6 um of a
+       2,130 um core. A pin above it cannot reach the logic below.
+     - minor
+     - Row 1 holds LB0 and LB1 only, and the pixel pins take the free
+       strip east of it.
+     - the floorplan check (pin sides, no pin over a macro)
+   * - R12
+     - Lane 1's transport stage needs a matching register on lane 0, so
+       the latency is 16, not 15.
+     - minor
+     - Latency stated as 16.
+     - bench ``test=workload`` (latency_cycles, equal for every window)
+   * - S1
+     - Pages A and B back to back with different curves. Software clears
+       ENABLE in A's last line, loads B's tables when IDLE sets, and
+       enables. B's first lines then push out A's last two lines with B's
+       tables.
+     - serious
+     - Before it stops, the engine flushes a page tail that is due, with
+       pix_ready low, so A is finished with its own tables. B then starts
+       from its first pair.
+     - bench ``test=tables``
+   * - S2
+     - Page A ends, the source has B's first pair ready and then pauses
+       until the next sheet. A's last two lines wait for B's data.
+     - serious
+     - The first cycle of a tail in which the source is not valid turns
+       the rest of the tail into a flush. B resumes where it stopped.
+     - bench ``test=stalls``
+   * - S3
+     - Revision B must know J before it adds R, which puts a comparison and
+       a clamp in series with each pixel's add: about 3.1 ns against the
+       2 ns reserved.
+     - serious
+     - The carried sum is split into a carry-in and a 6-bit add, with the
+       widths precomputed a cycle earlier, so the chained loop holds only
+       small steps. Revision B's loop is synthesized before the netlist
+       freeze, and the reserve is set from that result.
+     - placed timing of the loop (runs/); revision B's trial synthesis
+   * - S4
+     - A core reset at pair 1000 of line 300: ENABLE stays set, and the
+       engine takes the rest of the line as a new page.
+     - serious
+     - A core reset halts the engine until the core has seen ENABLE clear
+       and then set. After either reset the source must start a new page.
+     - bench ``test=core_reset``
+   * - S5
+     - The two clock pins have no skew budget, although the paths between
+       the domains are timed as synchronous. 150 ps of skew at the chip
+       breaks hold on a short path.
+     - serious
+     - The integration notes allow at most 100 ps in each direction, and
+       the SDC adds it to the uncertainty between the clocks, setup and
+       hold.
+     - sign-off slack in every mode and corner

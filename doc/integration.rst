@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+These notes are for the chip team that places milksnake. The block is flat,
+with its own power grid up to TopMetal1, and leaves TopMetal2 to the chip.
+
+Views
+-----
+
+``make handoff`` writes the views of a signed-off layout to
+``build/handoff/`` (revision A) and ``build/handoff_eco/`` (revision B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``milksnake.gds``
+   * - abstract
+     - ``milksnake.lef``
+   * - timing models, one per corner
+     - ``milksnake_slow_1p08V_125C.lib``, ``milksnake_typ_1p20V_25C.lib``,
+       ``milksnake_fast_1p32V_m40C.lib``
+   * - netlist
+     - ``milksnake.v``
+   * - parasitics, one per corner
+     - ``milksnake_CORNER.spef``
+   * - constraints
+     - ``milksnake_func.sdc``, ``milksnake_shift.sdc``
+
+Each timing model is written in a session with only its own corner loaded,
+and from an SDC without driving cells, so the fast model carries fast
+clock-to-output times.
+
+Clocks
+------
+
+Drive core_clk at 118 MHz and s_axi_aclk at 59 MHz from one source, with
+s_axi_aclk's rising edges on every other rising edge of core_clk. The block
+times the paths between the two clocks as synchronous, with 100 ps of
+extra uncertainty in each direction for the skew between the two clock
+pins. Keep the arrival difference of the two clocks at the block's pins
+within 100 ps, setup and hold, at every corner. In scan shift both clocks
+run at 25 MHz.
+
+The core clock tree's insertion delay is at most 3.0 ns, measured from the
+clock pin, and the AXI tree is balanced to the same insertion. The clock
+pins are at the south-west corner, next to the imaging-head serializer.
+
+Resets
+------
+
+core_rst_n and s_axi_aresetn are asynchronous, active low, and must stay
+low for at least 4 cycles of s_axi_aclk. Either can be used alone. After
+either reset the pixel source must drop its page and start a new one
+before software sets CONTROL.ENABLE. See ``interface.rst``, Resets.
+
+Pins and power
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south, western third
+     - core_clk and s_axi_aclk at the south-west corner, pulse_*
+   * - north, east of the first macro row
+     - pix_*
+   * - east
+     - s_axi_*
+   * - west
+     - core_rst_n, scan_*, test_mode
+
+Signal pins are on Metal2 to Metal5. The power pins are the TopMetal1
+north-south straps of VDD and VSS. Connect them from the chip's TopMetal2
+east-west straps with vias only. The block's own static IR drop is at most
+3% of the supply on each rail, from its TopMetal1 pins to every cell and
+macro pin, and the chip's grid drop adds to it.
+
+Test
+----
+
+Hold scan_en and test_mode at 0 in functional operation. In shift mode
+(both at 1) the eight chains run from scan_in to scan_out, each within one
+clock domain. The scan outputs are held low while scan_en is 0.
