@@ -1,0 +1,48 @@
+# tool commands
+
+# synthesis
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout
+LAYOUT = laypnr -threads $(NUM_THREADS) -no_splash -exit
+
+# Messages in a layout log that stop the flow: a constraint that names nothing, and an endpoint
+# that no constraint reaches.
+LAYOUT_FAILURES = \[WARNING STA-[0-9]+\] .*not found|unconstrained endpoint
+
+# Run one layout stage: $(call layout_stage,script,log).
+define layout_stage
+	@mkdir -p $(dir $(2))
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
+	if grep -E '$(LAYOUT_FAILURES)' $(2); then echo "layout: $(1) stopped, see $(2)"; exit 1; fi; \
+	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# equivalence
+REFERENCE = gatesyn ref
+EQCHECK = eqcheck
+
+# Prove a netlist of the flow against the RTL: $(call equivalence,netlist).
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs
+# one level below. Scan is compared in functional mode, with scan_en held low and the scan outputs
+# taken off both designs.
+define equivalence
+	@rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/inputs
+	@echo "equivalence: $(1)"
+	@start=$$(date +%s); \
+	$(REFERENCE) --top milksnake $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIVALENCE)/inputs/reference.v $(RTL_FILES) > $(EQUIVALENCE)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE)/reference.log; exit 1; }; \
+	cp -r $(SYNTH)/stages $(EQUIVALENCE)/inputs/stages; \
+	perl -0pe 's{^(module\s+milksnake\s*\()(.*?)(\);)}{ my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	    $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail" }sme; \
+	    s/^(\s*)output\s+\[7:0\]\s+scan_out;/$$1wire [7:0] scan_out;/m' $(1) > $(EQUIVALENCE)/inputs/netlist.v; \
+	sed -e 's|@LIBERTY@|$(foreach lib,$(LIBERTY),'"'"'$(lib)'"'"',)|; s|,\]|]|; s|@THREADS@|$(NUM_THREADS)|' \
+	    tools/equivalence.yaml > $(EQUIVALENCE)/job.yaml; \
+	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
+	tail -5 check.log; \
+	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
