@@ -1,0 +1,22 @@
+# layout picture
+
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    foreach folder $sram_folders {
+        if {[file exists $folder/lef/$master.lef]} {
+            read_lef $folder/lef/$master.lef
+            break
+        }
+    }
+}
+read_def $::env(PLACED_DEF)
+
+# Leave out the rails and the lower metals, which hide the cells.
+set hidden {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopMetal1} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 640 {*}$hidden $::env(PICTURE)
+puts "wrote $::env(PICTURE)"
