@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is a run of the flow on the full design that decided something. Slacks are at the slow
+corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty. Until
+the clock tree is built, clocks are ideal and wires are estimated from the placement, so the hold
+column is given for reference only. Overflow counts the gcell edges over capacity in the global
+route that the placement stage runs as an estimate. No run has reached detailed routing yet, so
+there is no DRC count. Area is the standard-cell area without the 15 macros (1,143,582 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `synthesis-1 <synthesis_1.rst>`_
+     - synthesis
+     - -1.139, no wires
+     - -23.424
+     -
+     -
+     -
+     - 404,796
+   * - `grid-1 <power_grid.rst>`_
+     - power grid, failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `views-1 <platform_views.rst>`_
+     - placement, early check failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `scan-1 <scan_ports.rst>`_
+     - placement, early check failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `modulator-1 <modulator_density.rst>`_
+     - placement
+     - 0.77
+     - 0
+     - -0.59
+     - 243 edges
+     -
+     - 510,357
+   * - `place-1 <line_buffer_corridor.rst>`_
+     - placement
+     - 0.73
+     - 0
+     - -0.54
+     - 109 edges
+     -
+     - 507,150
+   * - `place-2 <place_2.rst>`_
+     - placement
+     - 0.84
+     - 0
+     - -0.59
+     - 0
+     -
+     - 509,056
+
+The layout picture ``milksnake_placed.png`` shows place-2.
