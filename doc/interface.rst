@@ -440,6 +440,6 @@ Scan
 
 In shift mode (scan_en = 1, test_mode = 1) both clocks run at 25 MHz and
 the eight chains shift from scan_in to scan_out. Each chain holds the
-registers of one clock only. Which chains belong to which clock, and their
-lengths, are given in the specification. The order within a chain is set
+registers of one clock only: chains 0 to 3 hold the core_clk registers and
+chains 4 to 7 the s_axi_aclk registers. The order within a chain is set
 by placement and written to the hand-off.

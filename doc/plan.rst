@@ -344,8 +344,39 @@ synchronizer stages and the two-cycle table access handshake.
 Size
 ----
 
-The trial synthesis counts the cells, and TEMPLATE_COUNT is set from it
-within 16 to 36 (see Size decision below).
+The trial synthesis (``runs/synthesis_1.rst``) counted the cells at three
+template counts. A template costs about 290 cells, and the rest of the
+design about 12,400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TEMPLATE_COUNT
+     - cells
+     - of them buffers
+     - registers
+     - cell area (um2)
+   * - 16
+     - 16,903
+     - 1,055
+     - 3,206
+     - 293,715
+   * - 32
+     - 21,530
+     - 1,512
+     - 4,118
+     - 382,600
+   * - 36
+     - 22,818
+     - 1,721
+     - 4,346
+     - 404,796
+
+No count within 16 to 36 reaches the 30,000 cells of the first estimate,
+so TEMPLATE_COUNT is 36, the count that comes nearest. The corrected
+planned size is about 23,000 synthesized cells (22,818) and 405,000 um2 of
+cell area before scan, ties and repair. The locked ceiling of 60,000 cells
+is unchanged. No logic is added to reach a size.
 
 Floorplan and clocking
 ----------------------
@@ -354,5 +385,97 @@ The floorplan follows the data flow: line buffers in a north band, the
 window unit and matchers in the centre, the curve clusters in the south
 centre and south east, the exposure tables and modulator in the south
 west next to the clock and pulse pins, and the registers against the AXI
-pins on the east edge. The sizes are derived in Floorplan sizes below
-once the trial synthesis has fixed the cell area.
+pins on the east edge.
+
+Floorplan sizes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - macro area
+     - 1,143,582 um2
+     - 4 x 784.48 x 191.34, 416.64 x 191.34, 8 x 236.8 x 191.34 and
+       2 x 784.48 x 64.36 um
+   * - cell area at synthesis
+     - 404,940 um2
+     - synthesis with TEMPLATE_COUNT = 36
+   * - core area
+     - 2,921,740 um2
+     - (404,940 + 1,143,582) / 0.53
+   * - core
+     - 2,162.4 x 1,353.2 um (2,926,160 um2), 1.598:1, 52.9%
+     - that area at 1.6:1, rounded to whole sites and rows
+   * - die
+     - 2,182.56 x 1,375.92 um (3,003,072 um2)
+     - about 10 um of margin on each side, on the row grid
+
+The macros keep 10 um halos and at least 40 um between each other. The two
+rows of line buffers leave a 90 um channel for their address, write and
+staging registers, and the two columns of line buffers a 100 um corridor
+that is kept free of cells (``runs/line_buffer_corridor.rst``). The first
+row holds LB0 and LB1 only, so the pixel pins sit in the free strip east of
+it. Every macro faces its pins, on its bottom edge, to the logic that uses
+it.
+
+Power grid
+~~~~~~~~~~
+
+In this kit Metal4 and TopMetal1 run north-south, Metal5 and TopMetal2 east
+west. The grid is Metal1 follow-pin rails and TopMetal1 north-south straps
+(6 um wide, 100 um pitch), which are the block's power pins. Each SRAM has
+a macro grid of Metal5 east-west straps across its Metal4 supply bars, with
+a VDD strap inside the VDD! band of its bottom 38.8 um and others across
+VDDARRAY!. Metal5 straps over the standard cells were dropped because they
+block the rails' via stacks to TopMetal1 (``runs/power_grid.rst``).
+TopMetal2 belongs to the chip.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins are at the south-west corner, and the far corner is about
+3.4 mm of Manhattan wire away. A stock tree with buffers every 100 to
+200 um spends 2.2 to 4 ns on that distance, so the trunk is planned:
+strong buffers every 400 to 500 um on a wide, double-spaced rule, about
+1 ns over the full distance, then balanced branches. That keeps insertion
+under 3.0 ns and skew under 0.6 ns at the slow corner. The Liberty fanout
+limit of 8 binds the tree, and a clock gate drives at most six flops or a
+buffer. The AXI tree is balanced to the same insertion. The pulse output
+registers lie next to the pin, so their branch is delayed to match rather
+than the far end hurried.
+
+Scan
+~~~~
+
+Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement. Chains 0 to 3 hold the core_clk
+registers (555, 555, 555 and 554 flops), and chains 4 to 7 the axi_clk
+registers (532, 532, 532 and 531). No chain ends on a synchronizer's first
+stage. scan_en reaches its pins through a buffer tree, and each scan_out
+is gated by scan_en. Clock gates take their test enable from scan_en.
+
+ECO room
+--------
+
+Revision B changes the modulator loop of both lanes and adds one register
+bit. Revision A therefore keeps at least 2 ns of setup slack on the loop at
+the slow corner (2.01 ns after placement, ``runs/place_2.rst``), places 42
+spare cells beside the modulator and 42 beside the register file, keeps
+the placement density around the modulator below the average (25% against
+29%), and reserves MODULATION_CONTROL bit 1.
+
+Verification
+------------
+
+The reference model (``model/milksnake_model.sv``) computes every pulse
+code of a page sequence from the images, tables and registers, without
+timing. The self-checking testbench (``tb/``) drives the design from the
+specification, compares every pulse code with the model in order, checks
+that pulse_code is 0 whenever pulse_valid is low, and measures the latency
+of every window and the cycles of every line. Its runs are listed in
+``design.json`` and each covers review findings as ``design_review.rst``
+gives. The run ``test=workload`` prints ``FIGURE line_cycles`` and
+``FIGURE latency_cycles`` and gives the activity for power.
