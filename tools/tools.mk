@@ -5,6 +5,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 
 # layout
 LAYOUT = laypnr -threads $(NUM_THREADS) -no_splash -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Messages in a layout log that stop the flow: a constraint that names nothing, and an endpoint
 # that no constraint reaches.
@@ -15,7 +16,8 @@ define layout_stage
 	@mkdir -p $(dir $(2))
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
-	FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
+	FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 \
+	    || { tail -30 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
 	if grep -E '$(LAYOUT_FAILURES)' $(2); then echo "layout: $(1) stopped, see $(2)"; exit 1; fi; \
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
@@ -44,5 +46,19 @@ define equivalence
 	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
 	tail -5 check.log; \
 	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+# simulation of a netlist, in four states, with the cell models and without their timing
+SIMULATOR = poppy sim -nospecify --threads 1
+
+# Run a testbench on a netlist: $(call netlist_simulation,netlist,testbench,top,log).
+# The simulator exits 1 on $error, which the testbenches raise on every failure.
+define netlist_simulation
+	@mkdir -p $(dir $(4))
+	@echo "simulation: $(3) on $(1)"
+	@$(SIMULATOR) $(CELL_MODELS) $(1) $(2) --top $(3) > $(4) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|passed, .* failed' $(4); \
+	[ $$status -eq 0 ] || echo "simulation: $(3) failed, see $(4)"; \
 	exit $$status
 endef

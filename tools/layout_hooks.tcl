@@ -1,0 +1,18 @@
+# layout tool hooks
+
+# Bound the skew, which the tree builder otherwise spends on timing.
+proc hook_tree_options {} {
+    list -max_skew $::tree_skew
+}
+
+# Repair hold on the extracted routes, with the router and the extraction run again after each round.
+proc hook_repair_routes {hold_margin} {
+    repair_routed_timing -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
+
+# Count the router's violations and the faults of the wiring.
+proc hook_check_routes {report} {
+    detailed_route -check_only -output_drc $report
+    puts "wiring faults: [check_wiring -verbose]"
+}
