@@ -10,6 +10,9 @@ EQUIVALENCE = $(BUILD)/equivalence
 NETLIST = $(SYNTH)/milksnake.v
 EARLY = $(BUILD)/early
 BAD_CASE = $(BUILD)/cases
+GDS = $(FLOW)/milksnake.gds
+FINAL_NETLIST = $(FLOW)/12_final.v
+CHECKS = $(BUILD)/checks
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -23,16 +26,29 @@ MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPS
     RM_IHPSG13_1P_64x64_c2_bm_bist
 LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(firstword $(wildcard $(SRAM_FOLDERS:%=%/lib/$(macro)_slow_1p08V_125C.lib))))
+LEF_VIEWS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS),$(firstword $(wildcard $(SRAM_FOLDERS:%=%/lef/$(macro).lef))))
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(MACROS:%=$(SRAM_VERILOG)/%.v) \
+    $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GDS_VIEWS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(MACROS),$(firstword $(wildcard $(SRAM_FOLDERS:%=%/gds/$(macro).gds))))
 
-.PHONY: synth floorplan global-place place equivalence early check-floorplan check-floorplan-bad picture clean ci bench
+.PHONY: synth floorplan global-place place equivalence early check-floorplan check-floorplan-bad picture clean ci bench \
+    cts global-route antennas route final gds clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
+    reset-check reset-check-bad gds-check gds-check-bad layout-picture signoff
 
 # Stamps by content
 # Each stage has a key made of the hash of its own inputs and the key of the stage before it. The key
 # file is rewritten only when the key changes, so a stage reruns when the content of its inputs
 # changes, whatever their dates.
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-32)
-SECTIONS = design and kit|floorplan|macros|pins|power grid|scan|global placement|detailed placement and repair
-section = $(shell awk '/^\# ($(SECTIONS))$$/ { inside = ($$0 == "\# $(1)") } inside' flow/settings.tcl | sha256sum | cut -c1-32)
+PLACE_SECTIONS = design and kit|floorplan|macros|pins|power grid|scan|global placement|detailed placement and repair
+ROUTE_SECTIONS = clock tree|global routing|detailed routing
+SECTIONS = $(PLACE_SECTIONS)|$(ROUTE_SECTIONS)
+# Compare the header's text after "# ", because awk variants differ in how they read an escaped "#" in a string.
+section = $(shell awk '/^\# ($(SECTIONS))$$/ { inside = (substr($$0, 3) == "$(1)") } inside' flow/settings.tcl | sha256sum | cut -c1-32)
 chain = $(shell echo '$(1)' | sha256sum | cut -c1-32)
 define stamp
 $(shell mkdir -p $(KEYS); [ "$$(cat $(KEYS)/$(1) 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(KEYS)/$(1))$(KEYS)/$(1)
@@ -48,6 +64,13 @@ PDN_KEY := $(call chain,$(PINS_KEY) $(call hash,flow/pdn.tcl) $(call section,pow
 GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl) \
     $(call section,scan) $(call section,global placement))
 PLACE_KEY := $(call chain,$(GLOBAL_KEY) $(call hash,flow/place.tcl) $(call section,detailed placement and repair))
+CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl constraints/milksnake.sdc tools/layout_hooks.tcl) \
+    $(call section,clock tree))
+GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl) $(call section,global routing))
+ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
+ROUTE_KEY := $(call chain,$(ANTENNAS_KEY) $(call hash,flow/route.tcl) $(call section,detailed routing))
+FINAL_KEY := $(call chain,$(ROUTE_KEY) $(call hash,flow/final.tcl))
+GDS_KEY := $(call chain,$(FINAL_KEY) $(call hash,flow/gds.py))
 
 # synthesis
 synth: $(NETLIST)
@@ -85,6 +108,127 @@ $(FLOW)/6_global_place.odb: $(call stamp,global_place,$(GLOBAL_KEY)) $(FLOW)/5_p
 
 $(FLOW)/7_place.odb: $(call stamp,place,$(PLACE_KEY)) $(FLOW)/6_global_place.odb
 	$(call layout_stage,place,$(FLOW)/logs/7_place.log)
+
+# clock tree, routing and final views, none of them in CI
+cts: $(FLOW)/8_cts.odb
+global-route: $(FLOW)/9_global_route.odb
+antennas: $(FLOW)/10_antennas.odb
+route: $(FLOW)/11_route.odb
+final: $(FLOW)/12_final.odb
+gds: $(GDS)
+
+$(FLOW)/8_cts.odb: $(call stamp,cts,$(CTS_KEY)) $(FLOW)/7_place.odb
+	$(call layout_stage,cts,$(FLOW)/logs/8_cts.log)
+
+$(FLOW)/9_global_route.odb: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY)) $(FLOW)/8_cts.odb
+	$(call layout_stage,global_route,$(FLOW)/logs/9_global_route.log)
+
+$(FLOW)/10_antennas.odb: $(call stamp,antennas,$(ANTENNAS_KEY)) $(FLOW)/9_global_route.odb
+	$(call layout_stage,antennas,$(FLOW)/logs/10_antennas.log)
+
+$(FLOW)/11_route.odb: $(call stamp,route,$(ROUTE_KEY)) $(FLOW)/10_antennas.odb
+	$(call layout_stage,route,$(FLOW)/logs/11_route.log)
+
+$(FLOW)/12_final.odb: $(call stamp,final,$(FINAL_KEY)) $(FLOW)/11_route.odb
+	$(call layout_stage,final,$(FLOW)/logs/12_final.log)
+
+# Merge the cells' layouts into the routed design.
+$(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
+	@echo "layout: gds"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/12_final.def -rd gds=$@ -rd tech=$(PLATFORM)/sg13g2.lyt \
+	    -rd lefs="$(LEF_VIEWS)" -rd cells="$(GDS_VIEWS)" > $(FLOW)/logs/13_gds.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/13_gds.log; echo "layout: gds failed, see $(FLOW)/logs/13_gds.log"; exit 1; }; \
+	tail -3 $(FLOW)/logs/13_gds.log; \
+	echo "layout: gds took $$(( $$(date +%s) - start )) s"
+
+# Measure the core clock tree at every corner and mode of the final layout.
+CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
+clock-tree-check: $(FLOW)/12_final.odb
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	    MODE=$$mode CORNER=$$corner FINAL_DEF=$(FLOW)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
+	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_check.tcl \
+	        > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL)|sinks|slew' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
+	done; done; \
+	[ $$failed -eq 0 ] || { echo "clock-tree-check: failed"; exit 1; }
+
+# The check must fail on limits that the tree cannot meet.
+clock-tree-check-bad: $(FLOW)/12_final.odb
+	@mkdir -p $(BAD_CASE)
+	@if $(MAKE) --no-print-directory clock-tree-check CLOCK_TREE_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
+	    > $(BAD_CASE)/clock_tree.log 2>&1; then \
+	    cat $(BAD_CASE)/clock_tree.log; echo "clock-tree-check-bad: the check passed limits of 1.0 and 0.1 ns"; exit 1; fi
+	@grep -m 2 FAIL $(BAD_CASE)/clock_tree.log
+	@echo "clock-tree-check-bad: the check failed as it must"
+
+# Shift a pattern through every scan chain of the final netlist.
+scan-shift: $(FLOW)/12_final.odb
+	$(call netlist_simulation,$(FINAL_NETLIST),tests/scan_shift_tb.sv,scan_shift_tb,$(CHECKS)/scan_shift.log)
+
+# The shift must fail on a netlist with one chain cut.
+scan-shift-bad: $(FLOW)/12_final.odb
+	@mkdir -p $(BAD_CASE)
+	@perl tests/cases/scan_chain_cut.pl < $(FINAL_NETLIST) > $(BAD_CASE)/scan_chain_cut.v
+	@if $(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(BAD_CASE)/scan_chain_cut.v CHECKS=$(BAD_CASE) \
+	    > $(BAD_CASE)/scan_shift_make.log 2>&1; then \
+	    cat $(BAD_CASE)/scan_shift_make.log; echo "scan-shift-bad: the shift passed a cut chain"; exit 1; fi
+	@grep FAIL $(BAD_CASE)/scan_shift.log
+	@echo "scan-shift-bad: the shift failed as it must"
+
+# Check that no control output is unknown after reset in the final netlist.
+reset-check: $(FLOW)/12_final.odb
+	$(call netlist_simulation,$(FINAL_NETLIST),tests/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x.log)
+
+# The check must fail on a netlist whose AXI slave is never reset.
+reset-check-bad: $(FLOW)/12_final.odb
+	@mkdir -p $(BAD_CASE)
+	@perl tests/cases/axi_slave_no_reset.pl < $(FINAL_NETLIST) > $(BAD_CASE)/axi_slave_no_reset.v
+	@if $(MAKE) --no-print-directory reset-check FINAL_NETLIST=$(BAD_CASE)/axi_slave_no_reset.v CHECKS=$(BAD_CASE) \
+	    > $(BAD_CASE)/reset_x_make.log 2>&1; then \
+	    cat $(BAD_CASE)/reset_x_make.log; echo "reset-check-bad: the check passed an AXI slave without reset"; exit 1; fi
+	@grep -m 3 FAIL $(BAD_CASE)/reset_x.log
+	@echo "reset-check-bad: the check failed as it must"
+
+# Check that the GDS leaves TopMetal2 to the chip.
+gds-check: $(GDS)
+	klayout -b -r scripts/check_gds.py -rd gds=$(GDS)
+
+# The check must fail on the GDS with two TopMetal2 straps 3 um apart.
+gds-check-bad: $(GDS)
+	@mkdir -p $(BAD_CASE)
+	@klayout -b -r tests/cases/gds_topmetal2.py -rd gds=$(GDS) -rd bad_gds=$(BAD_CASE)/topmetal2.gds
+	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal2.gds > $(BAD_CASE)/gds_check.log 2>&1; then \
+	    cat $(BAD_CASE)/gds_check.log; echo "gds-check-bad: the check passed TopMetal2 straps"; exit 1; fi
+	@grep FAIL $(BAD_CASE)/gds_check.log
+	@echo "gds-check-bad: the check failed as it must"
+
+# layout picture of the routed design
+layout-picture: $(FLOW)/12_final.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=runs/milksnake_layout.png ROUTES=1 \
+	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
+
+# Rebuild every stage from the sources, run the whole sign-off and then the project's own checks. The
+# experiments under exp/ stay.
+OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
+    reset-check reset-check-bad gds-check gds-check-bad
+signoff:
+	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
+	$(MAKE) --no-print-directory gds
+	@passed=0; failed=0; \
+	echo "signoff: whole run"; \
+	if signoff run signoff/milksnake.toml -j $(NUM_THREADS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	tail -3 $(BUILD)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(FLOW)/7_place.odb

@@ -78,3 +78,33 @@ set spare_tie sg13g2_tielo
 # detailed placement and repair
 set setup_margin 0.0
 set max_displacement 100
+
+# clock tree
+# Hold is repaired at the slow and the fast corner. The kit has the fast SRAM views at -55 C only.
+set corner_libraries [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+set port_buffer sg13g2_buf_2
+set clock_gate_cell sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 450.0
+set trunk_strip_offset 20.0
+set trunk_rule_scale 2
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_fanout 8
+set gate_fanout 6
+set gate_buffer sg13g2_buf_8
+set tree_skew 0.3
+set balance_stages 6
+set hold_margin 0.1
+
+# global routing
+set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.15 Metal5 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# detailed routing
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set routed_hold_margin 0.1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

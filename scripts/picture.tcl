@@ -13,9 +13,14 @@ foreach master $macro_masters {
 }
 read_def $::env(PLACED_DEF)
 
-# Leave out the rails and the lower metals, which hide the cells.
+# Leave out the rails and the lower metals, which hide the cells. A routed design keeps its signal
+# layers and loses only the rails, the vias and the top straps.
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopMetal1}
+if {[info exists ::env(ROUTES)]} {
+    set layers {Metal1 Via1 Via2 Via3 Via4 TopVia1 TopMetal1}
+}
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1 TopMetal1} {
+foreach layer $layers {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width 640 {*}$hidden $::env(PICTURE)

@@ -1,0 +1,225 @@
+# clock tree with timing repair
+
+source flow/common.tcl
+load_stage_corners 7_place
+read_sdc constraints/milksnake.sdc
+set_routing_layers -signal $signal_layers
+set reports $flow_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Put a buffer on every port that switches, because the port's outside must not meet logic directly.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_gates {} {
+    global block clock_gate_cell
+    lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $clock_gate_cell ? $inst : [continue]} }
+}
+
+proc loads {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# The middle of the registers and macros that a clock port reaches, directly or behind a clock gate.
+proc register_centre {port} {
+    global clock_gate_cell
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach sink [loads [$port getNet]] {
+        set inst [$sink getInst]
+        set reached [list $inst]
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            set reached [lmap load [loads [[$inst findITerm GCLK] getNet]] { $load getInst }]
+        }
+        foreach register $reached {
+            lassign [centre [$register getBBox]] register_x register_y
+            set x [expr {$x + $register_x}]
+            set y [expr {$y + $register_y}]
+            incr count
+        }
+    }
+    list [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+# Points along a path of corners, at most the spacing apart, with both ends.
+proc points_along {corners spacing} {
+    set legs {}
+    set length 0.0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $leg]
+        set length [expr {$length + $leg}]
+    }
+    set steps [expr {max(1, int(ceil($length / $spacing)))}]
+    set points {}
+    for {set step 0} {$step <= $steps} {incr step} {
+        set left [expr {$length * $step / $steps}]
+        foreach leg $legs {
+            lassign $leg from to leg_length
+            if {$left <= $leg_length || $leg eq [lindex $legs end]} {
+                set share [expr {$leg_length > 0 ? min(1.0, $left / $leg_length) : 0.0}]
+                lappend points [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                    [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+                break
+            }
+            set left [expr {$left - $leg_length}]
+        }
+    }
+    return $points
+}
+
+# Plan the trunks
+# Each trunk leaves its pin eastward along the modulator strip, turns north in the channel between the
+# exposure tables and the curve banks of lane 0, and turns east again at the height of its clock's
+# registers to end at their middle. There its last buffer drives the tap, from which the tree
+# builder grows the branches.
+set exposure [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_lane_0*u_exposure_ram*]
+set curve [find_macro RM_IHPSG13_1P_512x16_c2_bm_bist *u_lane_0*u_bank_00*]
+set channel_x [expr {([[$exposure getBBox] xMax] + [[$curve getBBox] xMin]) / 2}]
+set strip_y [expr {[[$block getCoreArea] yMin] + [units $trunk_strip_offset]}]
+set trunk_master [$db findMaster $trunk_buffer]
+set half_width [expr {[$trunk_master getWidth] / 2}]
+set half_height [expr {[$trunk_master getHeight] / 2}]
+create_ndr -name clock_trunk -width *$trunk_rule_scale -spacing *$trunk_rule_scale
+set taps {}
+set trunk_cells {}
+foreach {clock pin} {core_clk core_clk axi_clk s_axi_aclk} {
+    set port [$block findBTerm $pin]
+    set port_net [$port getNet]
+    lassign [centre [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] pin_x pin_y
+    lassign [register_centre $port] tap_x tap_y
+    set corners [list [list $pin_x $strip_y] [list $channel_x $strip_y] [list $channel_x $tap_y] [list $tap_x $tap_y]]
+    set points [points_along $corners [units $trunk_spacing]]
+
+    # Place the trunk buffers and chain them from the pin.
+    set input $port_net
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set buffer [odb::dbInst_create $block $trunk_master trunk_buffer_${clock}_$index]
+        $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block trunk_${clock}_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        lappend trunk_cells $buffer
+        set input $output
+        incr index
+    }
+
+    # Hand every sink of the port to the tap.
+    foreach sink [loads $port_net] {
+        if {[string match trunk_buffer_* [[$sink getInst] getName]]} {
+            continue
+        }
+        $sink disconnect
+        $sink connect $input
+    }
+    foreach net [list $port_net {*}[lmap buffer [lrange $trunk_cells end-[expr {$index - 1}] end-1] { [$buffer findITerm X] getNet }]] {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    lappend taps [$input getName]
+    dict set tap_buffers $clock [lindex $trunk_cells end]
+    puts [format "trunk %s: %d buffers from (%.1f, %.1f) to the tap at (%.1f, %.1f) um, %d sinks" $clock $index \
+        [microns $pin_x] [microns $pin_y] [microns $tap_x] [microns $tap_y] [llength [loads $input]]]
+}
+detailed_placement
+foreach buffer $trunk_cells {
+    lassign [centre [$buffer getBBox]] x y
+    puts [format "  %s at (%.1f, %.1f) um" [$buffer getName] [microns $x] [microns $y]]
+}
+
+# Grow the branches below the clock gates first, then from the taps. The builder balances branches that
+# it grows from a named net only against what stands below them, so the second pass sees the delay
+# behind each gate and drives the gates early enough.
+set gated [lmap gate [clock_gates] { [[$gate findITerm GCLK] getNet] getName }]
+set tree_options [list -buf_list $tree_buffers -sink_clustering_size $leaf_fanout {*}[hook tree_options]]
+clock_tree_synthesis -clk_nets $gated {*}$tree_options
+clock_tree_synthesis -clk_nets $taps {*}$tree_options
+report_cts -out_file $reports/cts.rpt
+
+# Let each clock gate drive at most six registers or one buffer, because sg13g2_slgcp_1 with more loads
+# breaks the clock-pin slew limit at the typical corner.
+set buffered 0
+foreach gate [clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    set gate_loads [loads $net]
+    set registers [lmap load $gate_loads { expr {[[[$load getInst] getMaster] isSequential] ? $load : [continue]} }]
+    if {[llength $gate_loads] == 1 && [llength $registers] == 0} {
+        continue
+    }
+    if {[llength $gate_loads] == [llength $registers] && [llength $registers] <= $gate_fanout} {
+        continue
+    }
+    insert_buffer -buffer_cell $gate_buffer -net [$net getName] -buffer_name [$gate getName]_buffer \
+        -net_name [$net getName]_buffered
+    incr buffered
+}
+puts "buffered $buffered clock gates"
+
+# Balance the two trees to one insertion. The earlier clock gets trunk buffers ahead of its tap, one
+# at a time, for as long as each brings the mean arrivals at the registers closer.
+set_propagated_clock [all_clocks]
+set clock_tree_built 1
+proc arrival_gap {} {
+    estimate_parasitics -placement
+    expr {[mean_clock_arrival axi_clk slow] - [mean_clock_arrival core_clk slow]}
+}
+set gap [arrival_gap]
+puts [format "balance: mean arrivals at the slow corner %.3f ns apart" $gap]
+for {set added 0} {$added < $balance_stages} {incr added} {
+    set early [expr {$gap > 0 ? "core_clk" : "axi_clk"}]
+    set tap_buffer [dict get $tap_buffers $early]
+    lassign [centre [$tap_buffer getBBox]] x y
+    set delay [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins [$tap_buffer getName]/A] \
+        -location [list [microns $x] [microns [expr {$y - [units 10.0]}]]] \
+        -buffer_name trunk_buffer_${early}_delay -net_name trunk_${early}_delay]
+    detailed_placement
+    set new_gap [arrival_gap]
+    if {abs($new_gap) >= abs($gap)} {
+        remove_buffers [list $delay]
+        detailed_placement
+        break
+    }
+    puts [format "balance: a buffer ahead of the %s tap, %.3f ns apart" $early $new_gap]
+    set gap $new_gap
+}
+set_dont_touch [get_cells trunk_buffer_*]
+puts [format "balance: %d trunk buffers added, mean arrivals at the slow corner %.3f ns apart" $added [arrival_gap]]
+
+# time the ports against the tree
+estimate_parasitics -placement
+read_constraints_with_tree
+
+# repair slew and load, then hold at both corners, then setup
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_connect
+
+# write the reports
+estimate_parasitics -placement
+foreach corner [dict keys $corner_libraries] {
+    puts "corner $corner"
+    report_clock_latency -scenes $corner
+    puts [format "setup %.3f ns, hold %.3f ns" [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_tns
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.rpt
+
+save_stage 8_cts
+write_verilog $flow_dir/8_cts.v
