@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is a run of the flow on the full design that decided something. Slacks are at the slow
-corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty. Until
-the clock tree is built, clocks are ideal and wires are estimated from the placement, so the hold
-column is given for reference only. Overflow counts the gcell edges over capacity in the global
-route that the placement stage runs as an estimate. No run has reached detailed routing yet, so
-there is no DRC count. Area is the standard-cell area without the 15 macros (1,143,582 um2).
+Each row is a run of the flow on the full design that decided something. Setup slacks are at the
+slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty.
+Until the clock tree is built, clocks are ideal and wires are estimated from the placement, so the
+hold column is given for reference only. From the clock tree on, the hold column is the worst of
+the slow and the fast corner, and the routed runs give sign-off's figures over both modes. Overflow
+counts the gcell edges over capacity in the global route, which the placement stage runs as an
+estimate. DRC counts the detailed router's violations, and route-3 also KLayout's markers. Area is
+the standard-cell area without fill and without the 15 macros (1,143,582 um2).
 
 .. list-table::
    :header-rows: 1
@@ -75,5 +77,38 @@ there is no DRC count. Area is the standard-cell area without the 15 macros (1,1
      - 0
      -
      - 509,056
+   * - `clock-1 <clock_tree.rst>`_
+     - clock tree
+     - 1.00
+     - 0
+     - 0.094, estimated
+     -
+     -
+     -
+   * - `route-1 <route.rst>`_
+     - GDS, sign-off electrical failed
+     - 1.033
+     - 0
+     - 0.040
+     - over reduced capacity only
+     - 0
+     - 547,007
+   * - `route-2 <route.rst>`_
+     - GDS
+     - 0.959
+     - 0
+     - 0.003
+     - 18 edges over reduced capacity
+     - 0
+     - 546,115
+   * - `route-3 <signoff_1.rst>`_
+     - whole sign-off, layout checks passed
+     - 0.959
+     - 0
+     - 0.044
+     - 18 edges over reduced capacity
+     - 0 and 0
+     - 546,546
 
-The layout picture ``milksnake_placed.png`` shows place-2.
+The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
+routed route-3.

@@ -6,7 +6,12 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/milksnake.v"
-def = "build/flow/7_place.def"
+def = "build/flow/12_final.def"
+gds = "build/flow/milksnake.gds"
+
+# activity for power and static drop
+[power]
+workload = "test=workload,seed=1"
 
 # functional mode first, then scan shift
 [[mode]]
@@ -56,3 +61,7 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty gives its read-data outputs a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no wire or register input meets; each output drives one capture register placed at the macro's pins"
