@@ -426,8 +426,9 @@ must clear.
    * - AXI port
      - table accesses respond SLVERR
      - a transaction in flight is dropped without a response; every
-       ready and valid output is low until 2 to 3 axi_clk cycles after
-       the release
+       ready and valid output is low, and stays low through the third
+       rising edge of s_axi_aclk after the release, so a transfer that
+       waits from the release completes at the fourth edge
    * - tables (SRAM contents)
      - kept
      - kept

@@ -447,6 +447,18 @@ buffer. The AXI tree is balanced to the same insertion. The pulse output
 registers lie next to the pin, so their branch is delayed to match rather
 than the far end hurried.
 
+As built (``runs/clock_tree.rst``), each clock has a trunk of sg13g2_buf_16
+cells at most 450 um apart, on a rule of twice the width and twice the
+spacing, running east along the modulator strip, north between the
+exposure tables and lane 0's curve banks, and east again to a tap in the
+middle of its registers: core_clk at (881.8, 602.6) um with 2,234 sinks,
+axi_clk at (1,571.0, 707.0) um with 219 sinks, 72 of them clock gates. The
+branches below the clock gates are built first, so the gates are driven
+early, and each gate drives one buffer. Trunk buffers ahead of the core
+tap bring the two trees' mean arrivals within 2 ps. On the routed layout
+sign-off reads 1.76 ns of core latency, 1.86 ns of AXI latency, 0.16 ns of
+skew and 53 ps of clock-pin slew (``runs/signoff_1.rst``).
+
 Scan
 ~~~~
 

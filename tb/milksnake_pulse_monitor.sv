@@ -88,6 +88,8 @@ module milksnake_pulse_monitor (
   endfunction
 
   // Pages and pulses still owed by the engine
+  // Keep the handle tests in their own statement: Verilator 5.046 drops "current == null && tail == null"
+  // from a longer conjunction.
   function automatic bit settled();
     if (current != null || tail != null)
       return 0;

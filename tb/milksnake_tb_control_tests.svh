@@ -58,6 +58,13 @@
     // Refused as soon as ENABLE is set, whatever IDLE shows yet
     engine_start();
     axi_write(random_table_address(1), random.next(), 4'hF, ExpectError);
+
+    // ENABLE cleared in the middle of a page: the line ends, the engine idles, and resumes at the next line
+    wait_position(second, 1, 100);
+    $display("tables: ENABLE cleared in line 1 of page %0d, then set again", second.id);
+    engine_stop("after ENABLE cleared in the middle of a page");
+    check_register(random_table_address(1));
+    engine_start();
     wait_settled("tables");
     engine_stop("after the second page");
     for (int i = 0; i < 16; i++)
@@ -231,6 +238,21 @@
       check_register(address);
     end
 
+    $display("axi: template words with byte strobes");
+    for (int t = 0; t < mirror.template_count; t++)
+      for (int w = 0; w < 2; w++) begin
+        address = TemplateBase + 14'(8 * t + 4 * w);
+        value = random.next();
+        axi_write(address, value, 4'hF);
+
+        // Leave out each byte in turn, with every bit of the data inverted
+        for (int b = 0; b < 4; b++) begin
+          value = ~value;
+          axi_write(address, value, ~(4'b0001 << b));
+          check_register(address);
+        end
+      end
+
     $display("axi: a write and a read of one address waiting in the same cycle");
     for (int i = 0; i < 4; i++) begin
       address = (i % 2 == 0) ? ThresholdAddress : random_table_address(4);
@@ -260,6 +282,8 @@
     u_axi.response_delay_max = 8;
     repeat (40) begin
       address = random.chance(50) ? random_table_address(4) : writable[random.range(1, 3)];
+      if (is_table(address))
+        axi_write(address, random.next(), 4'hF);
       if (random.chance(50))
         axi_write(address, random.next(), 4'(random.range(0, 15)));
       check_register(address);

@@ -214,9 +214,23 @@
       #(period_ns * (phase ? 1.5 : 0.5));
       release_resets();
 
-      // A register read in the first cycle after the release
-      u_axi.immediate = 1;
-      check_register((phase == 0) ? ThresholdAddress : ModulationAddress);
+      // A register read in the first cycle after the release completes at the fourth axi_clk edge
+      fork
+        begin
+          int edges = 0;
+          do begin
+            @(posedge s_axi_aclk);
+            edges++;
+          end while (!(s_axi_arvalid && s_axi_arready) && edges < 16);
+          if (edges != 4)
+            bench_fail($sformatf("the first read after the AXI reset was taken at axi_clk edge %0d after the release, specified 4",
+                                 edges));
+        end
+        begin
+          u_axi.immediate = 1;
+          check_register((phase == 0) ? ThresholdAddress : ModulationAddress);
+        end
+      join
       check_reset_values();
       wait_idle("after the AXI reset");
       wait_halted(0);
