@@ -13,6 +13,7 @@ BAD_CASE = $(BUILD)/cases
 GDS = $(FLOW)/milksnake.gds
 FINAL_NETLIST = $(FLOW)/12_final.v
 CHECKS = $(BUILD)/checks
+HANDOFF ?= build/handoff
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -37,7 +38,7 @@ GDS_VIEWS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
 
 .PHONY: synth floorplan global-place place equivalence early check-floorplan check-floorplan-bad picture clean ci bench \
     cts global-route antennas route final gds clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
-    reset-check reset-check-bad gds-check gds-check-bad layout-picture signoff
+    reset-check reset-check-bad gds-check gds-check-bad layout-picture signoff handoff
 
 # Stamps by content
 # Each stage has a key made of the hash of its own inputs and the key of the stage before it. The key
@@ -71,6 +72,8 @@ ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
 ROUTE_KEY := $(call chain,$(ANTENNAS_KEY) $(call hash,flow/route.tcl) $(call section,detailed routing))
 FINAL_KEY := $(call chain,$(ROUTE_KEY) $(call hash,flow/final.tcl))
 GDS_KEY := $(call chain,$(FINAL_KEY) $(call hash,flow/gds.py))
+HANDOFF_KEY := $(call chain,$(GDS_KEY) $(call hash,flow/handoff_abstract.tcl flow/handoff_corner.tcl \
+    flow/handoff_constraints.tcl constraints/func.sdc constraints/shift.sdc))
 
 # synthesis
 synth: $(NETLIST)
@@ -141,6 +144,36 @@ $(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
 	    || { tail -20 $(FLOW)/logs/13_gds.log; echo "layout: gds failed, see $(FLOW)/logs/13_gds.log"; exit 1; }; \
 	tail -3 $(FLOW)/logs/13_gds.log; \
 	echo "layout: gds took $$(( $$(date +%s) - start )) s"
+
+# hand-off views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+handoff: $(HANDOFF)/milksnake.gds $(HANDOFF)/milksnake.lef $(HANDOFF)/milksnake.v \
+    $(VIEW_CORNERS:%=$(HANDOFF)/milksnake_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/milksnake_%.spef) \
+    $(VIEW_MODES:%=$(HANDOFF)/milksnake_%.sdc)
+	@echo "handoff: views in $(HANDOFF)"
+
+$(HANDOFF)/milksnake.gds: $(call stamp,handoff,$(HANDOFF_KEY)) $(GDS)
+	@mkdir -p $(@D)
+	@echo "handoff: gds"
+	@cp $(GDS) $@
+
+$(HANDOFF)/milksnake.v: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
+	@mkdir -p $(@D)
+	@echo "handoff: netlist"
+	@cp $(FINAL_NETLIST) $@
+
+$(HANDOFF)/milksnake.lef: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
+	$(call layout_stage,handoff_abstract,$(HANDOFF)/logs/abstract.log,HANDOFF_DIR=$(HANDOFF))
+
+# Write each corner's timing model and parasitics in a session of its own.
+$(HANDOFF)/milksnake_%.lib $(HANDOFF)/milksnake_%.spef: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
+	$(call layout_stage,handoff_corner,$(HANDOFF)/logs/corner_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=$*)
+
+# The port budgets of each mode count from the clock arrivals of the slow and the fast corner.
+$(HANDOFF)/milksnake_%.sdc: $(call stamp,handoff,$(HANDOFF_KEY)) $(HANDOFF)/milksnake_slow_1p08V_125C.spef \
+    $(HANDOFF)/milksnake_fast_1p32V_m40C.spef
+	$(call layout_stage,handoff_constraints,$(HANDOFF)/logs/constraints_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_MODE=$*)
 
 # Measure the core clock tree at every corner and mode of the final layout.
 CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
@@ -259,9 +292,9 @@ picture: $(FLOW)/7_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/7_place.def PICTURE=runs/milksnake_placed.png \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# RTL, bench and lock checks of sign-off
+# RTL, bench, coverage and mutant checks of sign-off
 bench:
-	signoff run signoff/milksnake.toml -j $(NUM_THREADS) --only lock,design,bench --out $(BUILD)/bench
+	signoff run signoff/milksnake.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench
 
 # Run every step of continuous integration, go on past a failure, and close with the count.
 CI_STEPS = bench place equivalence early check-floorplan check-floorplan-bad
@@ -276,4 +309,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF)

@@ -491,3 +491,13 @@ of every window and the cycles of every line. Its runs are listed in
 ``design.json`` and each covers review findings as ``design_review.rst``
 gives. The run ``test=workload`` prints ``FIGURE line_cycles`` and
 ``FIGURE latency_cycles`` and gives the activity for power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 209d123. The whole sign-off run on its layout
+(``runs/signoff_1.rst``) asked for no RTL change, and the bench covers 99.3%
+of its lines and 98.9% of its branches. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is named in
+the commit that makes it. Revision B changes the RTL only through
+``eco/revision_b.patch``, applied to a copy.
