@@ -84,7 +84,7 @@ plusargs (``test=NAME``) in ``design.json``.
        and others across VDDARRAY!. TopMetal1 north-south straps are the
        block's pins.
      - the flow fails on an unconnected supply; sign-off macros, grid and
-       ir
+       ir (``runs/signoff_1.rst``)
    * - R9
      - 3.4 mm from the south-west clock pin to the far corner: a stock
        tree spends 2.2 to 4 ns on the wire. A clock gate with eight loads
@@ -93,7 +93,8 @@ plusargs (``test=NAME``) in ``design.json``.
      - A planned trunk of strong buffers every 400 to 500 um, then
        balanced branches. Each clock gate drives at most six flops or a
        buffer.
-     - the project's insertion and skew script; sign-off clocks
+     - ``make clock-tree-check`` at every corner and mode; sign-off
+       clocks (``runs/signoff_1.rst``)
    * - R10
      - The plan's estimate is about 14,700 cells at 32 templates, and 36
        templates give only about 15,400, against 30,000.
@@ -138,9 +139,11 @@ plusargs (``test=NAME``) in ``design.json``.
      - serious
      - The carried sum is split into a carry-in and a 6-bit add, with the
        widths precomputed a cycle earlier, so the chained loop holds only
-       small steps. Revision B's loop is synthesized before the netlist
-       freeze, and the reserve is set from that result.
-     - placed timing of the loop (runs/); revision B's trial synthesis
+       small steps. A trial placement of revision B's loop before the
+       netlist freeze left 1.49 ns of slack on it, so the 2 ns reserve
+       stands.
+     - run revision-b-1 (``runs/revision_b_trial.rst``); the loop's slack
+       in every placed and routed run
    * - S4
      - A core reset at pair 1000 of line 300: ENABLE stays set, and the
        engine takes the rest of the line as a new page.

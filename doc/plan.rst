@@ -492,6 +492,39 @@ of every window and the cycles of every line. Its runs are listed in
 gives. The run ``test=workload`` prints ``FIGURE line_cycles`` and
 ``FIGURE latency_cycles`` and gives the activity for power.
 
+Sign-off
+--------
+
+The machine's ``signoff`` command, configured in ``signoff/milksnake.toml``
+with the locked limits, is the design's sign-off. ``make signoff`` rebuilds
+the design from a clean checkout to GDS and runs it whole, then the
+project's own checks of what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - checks
+   * - ``check-floorplan``
+     - utilization at floorplan, outline, halos and channels, macro
+       orientation, pin sides and no pin over a macro, the density around
+       the modulator, scan chains and their clocks, routing layers
+   * - ``clock-tree-check``
+     - core clock insertion at most 3.0 ns and skew at most 0.6 ns at every
+       corner and mode
+   * - ``scan-shift``
+     - a shift through all eight chains of the final netlist
+   * - ``reset-check``
+     - a four-state simulation of the final netlist in which no control
+       output is unknown after reset
+   * - ``gds-check``
+     - no TopMetal2 shape in the GDS, so the kit's TM2.bR cannot be hit
+
+Each has a ``-bad`` target that runs it on a broken input from
+``tests/cases/`` and fails unless the check fails. The design is flat, with
+no hardened partition, so there is no flat timing across a hierarchy to
+check: sign-off's own timing is already flat.
+
 RTL freeze
 ----------
 
