@@ -11,12 +11,13 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 # that no constraint reaches.
 LAYOUT_FAILURES = \[WARNING STA-[0-9]+\] .*not found|unconstrained endpoint
 
-# Run one layout stage: $(call layout_stage,script,log).
+# Run one layout stage: $(call layout_stage,script,log), or with more variables for the script,
+# $(call layout_stage,script,log,NAME=value ...).
 define layout_stage
 	@mkdir -p $(dir $(2))
-	@echo "layout: $(1)"
+	@echo "layout: $(strip $(1) $(3))"
 	@start=$$(date +%s); \
-	FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 \
+	$(3) FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$(1).tcl > $(2) 2>&1 \
 	    || { tail -30 $(2); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
 	if grep -E '$(LAYOUT_FAILURES)' $(2); then echo "layout: $(1) stopped, see $(2)"; exit 1; fi; \
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
