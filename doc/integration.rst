@@ -25,7 +25,8 @@ Views
    * - netlist
      - ``milksnake.v``
    * - parasitics, one per corner
-     - ``milksnake_CORNER.spef``
+     - ``milksnake_slow_1p08V_125C.spef``, ``milksnake_typ_1p20V_25C.spef``,
+       ``milksnake_fast_1p32V_m40C.spef``
    * - constraints
      - ``milksnake_func.sdc``, ``milksnake_shift.sdc``
 
