@@ -7,8 +7,11 @@ with its own power grid up to TopMetal1, and leaves TopMetal2 to the chip.
 Views
 -----
 
-``make handoff`` writes the views of a signed-off layout to
-``build/handoff/`` (revision A) and ``build/handoff_eco/`` (revision B):
+``make handoff`` writes the views of revision A's routed layout to
+``build/handoff/``. Revision B's views are not built yet. The mode SDCs
+refer to two register clock pins of the netlist for their port budgets,
+so read them with ``milksnake.v`` linked. The timing models carry no
+on-chip variation derate, so apply the chip's own.
 
 .. list-table::
    :header-rows: 1
