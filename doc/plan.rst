@@ -407,10 +407,10 @@ Floorplan sizes
      - 2,921,740 um2
      - (404,940 + 1,143,582) / 0.53
    * - core
-     - 2,162.4 x 1,353.2 um (2,926,160 um2), 1.598:1, 52.9%
+     - 2,162.4 x 1,353.24 um (2,926,246 um2), 1.598:1, 52.9%
      - that area at 1.6:1, rounded to whole sites and rows
    * - die
-     - 2,182.56 x 1,375.92 um (3,003,072 um2)
+     - 2,182.56 x 1,375.92 um (3,003,028 um2)
      - about 10 um of margin on each side, on the row grid
 
 The macros keep 10 um halos and at least 40 um between each other. The two
