@@ -252,8 +252,9 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@passed=0; failed=0; \
 	echo "signoff: whole run"; \
-	if signoff run signoff/milksnake.toml -j $(NUM_THREADS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if signoff run signoff/milksnake.toml -j $(NUM_THREADS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
+	    && grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the verdict is not SIGNOFF PASS"; fi; \
 	tail -3 $(BUILD)/signoff.log; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; \
