@@ -12,40 +12,42 @@ tables and registers.
 
 ## Targets and results
 
-The layout figures come from the first whole sign-off run (route-3,
-`runs/signoff_1.rst`), on the layout built by commit 64e7d7c from the RTL
-of commit 209d123. The bench figures come from `signoff run --only
-bench,coverage,mutants` on commit 758c879. Slack is sign-off's, with its
-own extraction, 5% OCV and 250 ps of setup uncertainty.
+The layout figures come from the whole sign-off run signoff-2
+(`runs/signoff_2.rst`), which gave SIGNOFF PASS on the layout route-3,
+built by commit 64e7d7c from the RTL of commit 209d123, with the testbench
+of commit 758c879. Slack is sign-off's, with its own extraction, 5% OCV and
+250 ps of setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | line period, source always valid | <= 2,079 cycles | 2,050 | bench `test=workload` |
 | latency, last input pixel of a window to its pulse code | <= 18 cycles | 16, equal for every window | bench `test=workload` |
-| core clock, setup at the slow corner (1.08 V, 125 C) | 118 MHz (8.474 ns), slack >= 0 | +0.959 ns | route-3 |
-| hold, fast corner, both modes | slack >= 0 | +0.044 ns (shift), +0.071 ns (func) | route-3 |
-| modulator loop reserve for revision B | >= 2 ns | 2.13 ns routed, 1.49 ns left with revision B placed | route-3, revision-b-1 |
-| core clock insertion delay | <= 3.0 ns | 1.757 ns (1.876 ns by the own check) | route-3 |
-| core clock skew | <= 0.6 ns | 0.157 ns (0.331 ns by the own check, with derates) | route-3 |
+| core clock, setup at the slow corner (1.08 V, 125 C) | 118 MHz (8.474 ns), slack >= 0 | +0.959 ns | signoff-2 |
+| hold, fast corner, both modes | slack >= 0 | +0.044 ns (shift), +0.071 ns (func) | signoff-2 |
+| modulator loop reserve for revision B | >= 2 ns | 2.13 ns routed, 1.49 ns left with revision B placed | signoff-2, revision-b-1 |
+| core clock insertion delay | <= 3.0 ns | 1.757 ns (1.876 ns by the own check) | signoff-2 |
+| core clock skew | <= 0.6 ns | 0.157 ns (0.331 ns by the own check, with derates) | signoff-2 |
 | utilization at floorplan | 53% | 52.9% | place-2 |
 | outline | near 1.6:1 | core 2,162.4 x 1,353.2 um (1.598:1), die 2,182.56 x 1,375.92 um | place-2 |
 | size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized at TEMPLATE_COUNT 36 | synthesis-1 |
-| static IR drop | <= 3% per rail | 0.05%, fed over all 26 TopMetal1 pins of each rail | route-3 |
-| DRC, LVS, antennas, router | clean | 0 markers, LVS clean, 0, 0 | route-3 |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | as required | route-3, own GDS check |
-| line and branch coverage | >= 90% | 99.3% and 98.9% | bench checks |
-| mutants caught | >= 85% and 70% | 28 of 30, 20 of 20 | bench checks |
+| static IR drop | <= 3% per rail | 0.05%, fed over all 26 TopMetal1 pins of each rail | signoff-2 |
+| DRC, LVS, antennas, router | clean | 0 markers, LVS clean, 0, 0 | signoff-2 |
+| signal layers | Metal1 to Metal5, nothing on TopMetal2 | as required | signoff-2, own GDS check |
+| line and branch coverage | >= 90% | 99.7% and 99.2% | signoff-2 |
+| mutants caught | >= 85% and 70% | 28 of 30, 20 of 20 | signoff-2 |
 
 ## Status
 
-Closed: the specification and reference model, the full RTL (frozen at
-commit 209d123), the testbench with twelve runs, the flow to GDS, and one
-whole sign-off run in which every layout, timing and deck check passed.
-Open, as listed in `signoff/pending`: the gate-level runs and the record
-of figures (`runs/signoff.csv`) wait for a whole run on the current
-testbench, and revision B (the functional ECO) is prepared as
-`eco/revision_b.patch` but not yet applied to the routed database. Nothing
-is signed off yet.
+Revision A passes the whole sign-off (SIGNOFF PASS in signoff-2), and the
+project's own checks (floorplan, clock tree, scan shift, reset, GDS) pass
+on the same layout (`runs/signoff_1.rst`). Closed: the specification and
+reference model, the full RTL (frozen at commit 209d123), the testbench
+with twelve runs, the flow to GDS and the hand-off views (`make
+handoff`). Open: `make signoff` has not yet been run in one go from a
+clean checkout, so revision A is not yet declared signed off by it;
+revision B (the functional ECO) is prepared as `eco/revision_b.patch` and
+trialled by re-synthesis (`runs/revision_b_trial.rst`), but not yet
+applied to the routed database, and has no sign-off configuration yet.
 
 ## Using it
 
