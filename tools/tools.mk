@@ -63,3 +63,14 @@ define netlist_simulation
 	[ $$status -eq 0 ] || echo "simulation: $(3) failed, see $(4)"; \
 	exit $$status
 endef
+
+# tools the checks need
+TOOL_COMMANDS = signoff gatesyn laypnr openroad verilator yosys eqcheck poppy klayout
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] && echo "tools: all present"
