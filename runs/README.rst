@@ -117,6 +117,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 18 edges over reduced capacity
      - 0 and 0
      - 546,546
+   * - `signoff-3 <signoff_3.rst>`_
+     - clean rebuild and whole sign-off, SIGNOFF PASS, own checks passed
+     - 0.959
+     - 0
+     - 0.044
+     - 18 edges over reduced capacity
+     - 0 and 0
+     - 546,546
    * - `revision-b-1 <revision_b_trial.rst>`_
      - placement of a copy with revision B's loop
      - 0.99 (loop 1.49)

@@ -38,16 +38,16 @@ of commit 758c879. Slack is sign-off's, with its own extraction, 5% OCV and
 
 ## Status
 
-Revision A passes the whole sign-off (SIGNOFF PASS in signoff-2), and the
-project's own checks (floorplan, clock tree, scan shift, reset, GDS) pass
-on the same layout (`runs/signoff_1.rst`). Closed: the specification and
-reference model, the full RTL (frozen at commit 209d123), the testbench
-with twelve runs, the flow to GDS and the hand-off views (`make
-handoff`). Open: `make signoff` has not yet been run in one go from a
-clean checkout, so revision A is not yet declared signed off by it;
-revision B (the functional ECO) is prepared as `eco/revision_b.patch` and
-trialled by re-synthesis (`runs/revision_b_trial.rst`), but not yet
-applied to the routed database, and has no sign-off configuration yet.
+Revision A is signed off: `make signoff` from a clean checkout rebuilt the
+design to GDS and gave SIGNOFF PASS, and the project's own checks
+(floorplan, clock tree, scan shift, reset, GDS) passed with their bad
+cases failing (signoff-3, `runs/signoff_3.rst`). Closed: the specification
+and reference model, the full RTL (frozen at commit 209d123), the
+testbench with twelve runs, the flow to GDS and the hand-off views (`make
+handoff`). Open: revision B, the functional ECO. It is prepared as
+`eco/revision_b.patch` and trialled by re-synthesis
+(`runs/revision_b_trial.rst`), but not yet applied to the routed database,
+and it has no sign-off configuration yet.
 
 ## Using it
 
