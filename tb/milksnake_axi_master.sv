@@ -100,7 +100,7 @@ module milksnake_axi_master (
           return;
         end
         if ((awvalid && awready) || (wvalid && wready))
-          bench_fail($sformatf("AXI write to %h taken with only its %s valid", address, data_first ? "data" : "address"));
+          bench_fail($sformatf("AXI write to %h taken with only one of address and data valid", address));
         @(negedge core_clk);
       end
     end
@@ -248,7 +248,7 @@ module milksnake_axi_master (
       end else begin
         if (since_release < 100)
           since_release++;
-        if (since_release <= 2 && (awready || wready || bvalid || arready || rvalid))
+        if (since_release <= 3 && (awready || wready || bvalid || arready || rvalid))
           bench_fail($sformatf("AXI ready or valid output high %0d cycles after the AXI reset", since_release));
         if (awready != wready)
           bench_fail("AWREADY and WREADY differ");

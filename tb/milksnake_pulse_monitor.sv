@@ -242,10 +242,15 @@ module milksnake_pulse_monitor (
 
   function automatic void check_ready(longint cycle);
     bit low = line_end_step != 0 || flushing || (ready_low_from >= 0 && cycle >= ready_low_from);
+    string reason = "stopped";
+    if (line_end_step == 1)
+      reason = "padding";
+    else if (line_end_step == 2)
+      reason = "turnaround";
+    else if (flushing)
+      reason = "flush";
     if (low && pix_ready)
-      bench_fail($sformatf("pix_ready high in a cycle where it must be low (%s)",
-                           line_end_step == 1 ? "padding" : line_end_step == 2 ? "turnaround" :
-                           flushing ? "flush" : "stopped"));
+      bench_fail({"pix_ready high in a cycle where it must be low: ", reason});
     if (streaming && !low && !pix_ready)
       bench_fail("pix_ready low while the engine streams");
   endfunction

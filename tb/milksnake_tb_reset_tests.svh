@@ -161,6 +161,7 @@
   // AXI reset alone, at both phases of axi_clk, in mid-line and in AXI transfers
   task automatic test_axi_reset();
     milksnake_stream_page page;
+    string what;
     bit [13:0] address;
     bit [1:0] response;
     bit completed;
@@ -180,10 +181,14 @@
         wait_position(page, 1, 500 + 700 * step);
       end
 
-      $display("axi_reset: step %0d, axi_clk phase %0d, %s", step, phase,
-               (step == 0) ? "mid-line, write response held" : (step == 1) ? "mid-line, write just accepted" :
-               (step == 2) ? "write address waiting for its data" : (step == 3) ? "read response held" :
-               "table write just accepted");
+      case (step)
+        0: what = "mid-line, write response held";
+        1: what = "mid-line, write just accepted";
+        2: what = "write address waiting for its data";
+        3: what = "read response held";
+        default: what = "table write just accepted";
+      endcase
+      $display("axi_reset: step %0d, axi_clk phase %0d, %s", step, phase, what);
       if (step == 0 || step == 3)
         u_axi.hold_next_response = 40;
       if (step == 2)
