@@ -82,3 +82,9 @@ max = 2079
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline frozen at RTL freeze: 53% starting utilization, near 1.6:1
+# (die 2,182.56 x 1,375.92 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3004000
