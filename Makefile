@@ -16,6 +16,7 @@ CHECKS = $(BUILD)/checks
 HANDOFF ?= build/handoff
 
 SHELL = /bin/bash
+.DELETE_ON_ERROR:
 .SHELLFLAGS = -o pipefail -c
 
 include tools/tools.mk
@@ -292,6 +293,25 @@ check-floorplan-bad: $(FLOW)/7_place.odb
 picture: $(FLOW)/7_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/7_place.def PICTURE=runs/milksnake_placed.png \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
+
+# Revision B sources
+# The patches in eco/ apply to a copy of the RTL, model, bench and design file. The copy's design file
+# names its files from the project's root, as sign-off reads it.
+REVISION_B = build/revision_b
+REVISION_B_PATCHES = $(sort $(wildcard eco/*.patch))
+REVISION_B_KEY := $(call hash,$(DESIGN_JSON) $(RTL_FILES) $(wildcard model/* tb/*) $(REVISION_B_PATCHES))
+.PHONY: revision-b-sources
+revision-b-sources: $(REVISION_B)/design.json
+
+$(REVISION_B)/design.json: $(call stamp,revision_b_sources,$(REVISION_B_KEY))
+	@rm -rf $(REVISION_B)/src && mkdir -p $(REVISION_B)/src
+	@cp -r rtl model tb $(DESIGN_JSON) $(REVISION_B)/src/
+	@for patch in $(REVISION_B_PATCHES); do \
+	    echo "revision b: $$patch"; \
+	    patch -s -p1 -d $(REVISION_B)/src < $$patch || exit 1; \
+	done
+	@jq --arg root $(REVISION_B)/src/ '.files |= map($$root + .) | .bench.files |= map($$root + .) | .bench.inc |= map($$root + .) | .model = $$root + .model' $(REVISION_B)/src/$(notdir $(DESIGN_JSON)) > $@
+	@echo "revision b: sources in $(REVISION_B)/src"
 
 # RTL, bench, coverage and mutant checks of sign-off
 bench:
