@@ -32,6 +32,8 @@ set_timing_derate -late 1.05 -net_delay
 # electrical limits
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
+# Keep every clock edge within 0.2 ns, as derived in the specification (Clocks and resets).
+set_max_transition 0.2 -clock_path [all_clocks]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -419,7 +419,10 @@ staging registers, and the two columns of line buffers a 100 um corridor
 that is kept free of cells (``runs/line_buffer_corridor.rst``). The first
 row holds LB0 and LB1 only, so the pixel pins sit in the free strip east of
 it. Every macro faces its pins, on its bottom edge, to the logic that uses
-it.
+it. The exposure tables stand 20 um off the west edge. That channel, like
+the channels between macros side by side, is closed to cells and keeps no
+row, so it is left to the router. Nets from below lane 0's table to the
+registers between the tables pass there (``runs/closure_1.rst``).
 
 Power grid
 ~~~~~~~~~~
@@ -432,6 +435,13 @@ a VDD strap inside the VDD! band of its bottom 38.8 um and others across
 VDDARRAY!. Metal5 straps over the standard cells were dropped because they
 block the rails' via stacks to TopMetal1 (``runs/power_grid.rst``).
 TopMetal2 belongs to the chip.
+
+Each rail joins a strap through a via stack four cuts wide, narrower than
+the strap, so the vertical layers keep tracks under it. Since no row is
+left in a closed channel, the grid adds no strap of its own between the
+regular ones, and every TopMetal1 shape is a full 6 um strap. The chip's
+TopVia2 needs 1.9 um of TopMetal1 (TV2.a, 0.9 um, with TV2.c, 0.5 um of
+enclosure on each side).
 
 Clock tree
 ~~~~~~~~~~
@@ -458,6 +468,33 @@ early, and each gate drives one buffer. Trunk buffers ahead of the core
 tap bring the two trees' mean arrivals within 2 ps. On the routed layout
 sign-off reads 1.76 ns of core latency, 1.86 ns of AXI latency, 0.16 ns of
 skew and 53 ps of clock-pin slew (``runs/signoff_1.rst``).
+
+Clock slew
+~~~~~~~~~~
+
+Every pin of both trees (buffers, clock gates, register and SRAM clock
+pins) is held to 0.2 ns of transition at every corner and in both modes,
+by ``set_max_transition -clock_path`` in the SDC. The limit follows from
+three figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off's limit on register clock pins, typical corner
+     - 150 ps
+   * - slow over typical transition of sg13g2_buf_16, buf_8 and slgcp_1,
+       at equal load
+     - 1.54
+   * - highest clock transition in the SRAMs' tables (A_CLK)
+     - 0.595 ns
+
+150 ps at the typical corner is about 230 ps at the slow one. A limit of
+0.2 ns at the slow corner therefore leaves the typical corner near 130 ps,
+under sign-off's limit with margin, and keeps the SRAM clocks well inside
+their tables. The trunk buffers and the leaf fanout of at most eight meet
+it without a change to the tree (``runs/closure_1.rst``).
 
 Scan
 ~~~~

@@ -56,19 +56,22 @@ set tag_row [snap_down [expr {$row_2 - $macro_channel - $height(tag)}] $core_bot
 put $tag_master *u_tag_ram* $core_left $tag_row R0
 
 # place the exposure tables above the modulator, pins down
+# A routing channel separates them from the west edge. Nets from below lane 0's table to the
+# registers between the tables pass it there, where the core margin alone was too narrow.
+set exposure_left [snap_up [expr {$core_left + $exposure_edge_channel}] $core_left $site_width]
 set exposure_0 [snap_up [expr {$core_bottom + $modulator_strip}] $core_bottom $row_height]
 set exposure_1 [snap_up [expr {$exposure_0 + $height(exposure) + $exposure_channel}] $core_bottom $row_height]
-put $exposure_master *u_lane_0*u_exposure_ram* $core_left $exposure_0 R0
-put $exposure_master *u_lane_1*u_exposure_ram* $core_left $exposure_1 R0
+put $exposure_master *u_lane_0*u_exposure_ram* $exposure_left $exposure_0 R0
+put $exposure_master *u_lane_1*u_exposure_ram* $exposure_left $exposure_1 R0
 
 # place the curve clusters
 # Each lane's banks form two rows that face each other across the channel of capture registers and
 # interpolators. Lane 1 lies against the east edge and lane 0 halfway between it and the exposure tables.
 set bank_step [expr {ceil(($width(bank) + $macro_channel) / $site_width) * $site_width}]
 set cluster_width [expr {$bank_step + $width(bank)}]
-set lane_gap [expr {($core_right - $core_left - $width(exposure) - 2 * $cluster_width) / 2}]
+set lane_gap [expr {($core_right - $exposure_left - $width(exposure) - 2 * $cluster_width) / 2}]
 set lane_left(1) [snap_down [expr {$core_right - $cluster_width}] $core_left $site_width]
-set lane_left(0) [snap_down [expr {$core_left + $width(exposure) + $lane_gap}] $core_left $site_width]
+set lane_left(0) [snap_down [expr {$exposure_left + $width(exposure) + $lane_gap}] $core_left $site_width]
 set upper_row [snap_up [expr {$core_bottom + $height(bank) + $curve_channel}] $core_bottom $row_height]
 foreach lane {0 1} {
     set left $lane_left($lane)
@@ -115,6 +118,7 @@ foreach inst $placed {
 
 # Close the channels between macros side by side, which carry no macro pins, so that the placer
 # leaves them to the router.
+set channels {}
 foreach first $placed {
     foreach second $placed {
         set a [$first getBBox]
@@ -124,12 +128,38 @@ foreach first $placed {
         set high [expr {min([$a yMax], [$b yMax])}]
         if {$gap > 0 && $gap <= [units [expr {$line_buffer_gap + 2 * $macro_halo}]] && $high > $low} {
             odb::dbBlockage_create $block [$a xMax] $low [$b xMin] $high
+            lappend channels [list [$a xMax] [expr {$low - [units $macro_halo]}] [$b xMin] [expr {$high + [units $macro_halo]}]]
         }
     }
 }
 
+# close the channel west of the exposure tables
+foreach inst [list [find_macro $exposure_master *u_lane_0*] [find_macro $exposure_master *u_lane_1*]] {
+    set box [$inst getBBox]
+    set halo [units $macro_halo]
+    set channel [list [$core xMin] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]]
+    odb::dbBlockage_create $block {*}$channel
+    lappend channels $channel
+}
+
 # Cut the rows under the macros and their halos, so that no rail runs across a macro.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Remove the row pieces left in the closed channels and beside their halos. The grid would otherwise
+# give their rails TopMetal1 straps of their own, squeezed between the regular ones.
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channels {
+        lassign $channel left bottom right top
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "rows removed from closed channels: $removed"
 
 # list the macros
 foreach inst $placed {

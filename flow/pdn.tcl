@@ -19,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -spacing $strap_top_spacing \
     -pitch $strap_top_pitch -offset $strap_top_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rails' via stacks narrower than the straps. Full-width stacks on every row leave the
+# vertical layers almost no track under a strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # build the SRAM grids
 # The SRAM supplies are north-south Metal4 bars, with VDD! only in the 38.8 um band at the pin edge

@@ -35,6 +35,7 @@ set line_buffer_channel 90.0
 set line_buffer_gap 100.0
 set curve_channel 100.0
 set exposure_channel 60.0
+set exposure_edge_channel 20.0
 set modulator_strip 150.0
 
 # pins
@@ -50,6 +51,7 @@ set strap_top_width 6.0
 set strap_top_spacing 6.0
 set strap_top_pitch 100.0
 set strap_top_offset 30.0
+set rail_via_columns 4
 set macro_strap_width 4.0
 set macro_strap_spacing 4.0
 set macro_strap_pitch 40.0
