@@ -176,7 +176,7 @@ $(HANDOFF)/milksnake_%.sdc: $(call stamp,handoff,$(HANDOFF_KEY)) $(HANDOFF)/milk
     $(HANDOFF)/milksnake_fast_1p32V_m40C.spef
 	$(call layout_stage,handoff_constraints,$(HANDOFF)/logs/constraints_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_MODE=$*)
 
-# Measure the core clock tree at every corner and mode of the final layout.
+# Measure the clock trees and the SRAM read-data loads at every corner and mode of the final layout.
 CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
 clock-tree-check: $(FLOW)/12_final.odb
 	@mkdir -p $(CHECKS)
@@ -185,17 +185,20 @@ clock-tree-check: $(FLOW)/12_final.odb
 	    MODE=$$mode CORNER=$$corner FINAL_DEF=$(FLOW)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
 	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_check.tcl \
 	        > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL)|sinks|slew' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
+	    grep -E '^(PASS|FAIL)|sinks|slew|load' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
 	done; done; \
 	[ $$failed -eq 0 ] || { echo "clock-tree-check: failed"; exit 1; }
 
-# The check must fail on limits that the tree cannot meet.
+# The check must fail on limits that the trees and the read-data nets cannot meet, on each limit.
 clock-tree-check-bad: $(FLOW)/12_final.odb
 	@mkdir -p $(BAD_CASE)
 	@if $(MAKE) --no-print-directory clock-tree-check CLOCK_TREE_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
-	    > $(BAD_CASE)/clock_tree.log 2>&1; then \
-	    cat $(BAD_CASE)/clock_tree.log; echo "clock-tree-check-bad: the check passed limits of 1.0 and 0.1 ns"; exit 1; fi
-	@grep -m 2 FAIL $(BAD_CASE)/clock_tree.log
+	    CHECKS=$(BAD_CASE) > $(BAD_CASE)/clock_tree.log 2>&1; then \
+	    cat $(BAD_CASE)/clock_tree.log; echo "clock-tree-check-bad: the check passed the tight limits"; exit 1; fi
+	@for limit in insertion skew slew 'read-data load'; do \
+	    grep -m 1 "^FAIL .*$$limit" $(BAD_CASE)/clock_tree.log \
+	        || { echo "clock-tree-check-bad: no failure on the $$limit limit"; exit 1; }; \
+	done
 	@echo "clock-tree-check-bad: the check failed as it must"
 
 # Shift a pattern through every scan chain of the final netlist.
@@ -226,17 +229,32 @@ reset-check-bad: $(FLOW)/12_final.odb
 	@grep -m 3 FAIL $(BAD_CASE)/reset_x.log
 	@echo "reset-check-bad: the check failed as it must"
 
-# Check that the GDS leaves TopMetal2 to the chip.
-gds-check: $(GDS)
-	klayout -b -r scripts/check_gds.py -rd gds=$(GDS)
+# Check that the GDS leaves TopMetal2 to the chip, and that the supply straps of the GDS and the abstract
+# are wide enough for the chip's TopVia2.
+ABSTRACT ?= $(HANDOFF)/milksnake.lef
+gds-check: $(GDS) $(ABSTRACT)
+	klayout -b -r scripts/check_gds.py -rd gds=$(GDS) -rd abstract=$(ABSTRACT)
 
-# The check must fail on the GDS with two TopMetal2 straps 3 um apart.
-gds-check-bad: $(GDS)
+# The check must fail on the GDS with two TopMetal2 straps 3 um apart, and on the GDS and abstract with
+# one supply strap narrowed to 1.64 um.
+gds-check-bad: $(GDS) $(ABSTRACT)
 	@mkdir -p $(BAD_CASE)
 	@klayout -b -r tests/cases/gds_topmetal2.py -rd gds=$(GDS) -rd bad_gds=$(BAD_CASE)/topmetal2.gds
-	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal2.gds > $(BAD_CASE)/gds_check.log 2>&1; then \
+	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal2.gds -rd abstract=$(ABSTRACT) \
+	    > $(BAD_CASE)/gds_check.log 2>&1; then \
 	    cat $(BAD_CASE)/gds_check.log; echo "gds-check-bad: the check passed TopMetal2 straps"; exit 1; fi
-	@grep FAIL $(BAD_CASE)/gds_check.log
+	@grep -E '^FAIL (.*TopMetal2|TM2)' $(BAD_CASE)/gds_check.log \
+	    || { echo "gds-check-bad: no TopMetal2 failure"; exit 1; }
+	@klayout -b -r tests/cases/topmetal1_narrow.py -rd gds=$(GDS) -rd abstract=$(ABSTRACT) \
+	    -rd bad_gds=$(BAD_CASE)/topmetal1_narrow.gds -rd bad_abstract=$(BAD_CASE)/topmetal1_narrow.lef \
+	    -rd expected=$(BAD_CASE)/topmetal1_narrow.txt
+	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal1_narrow.gds \
+	    -rd abstract=$(BAD_CASE)/topmetal1_narrow.lef > $(BAD_CASE)/topmetal1_check.log 2>&1; then \
+	    cat $(BAD_CASE)/topmetal1_check.log; echo "gds-check-bad: the check passed a narrow supply strap"; exit 1; fi
+	@while read -r line; do \
+	    grep -F "FAIL $$line" $(BAD_CASE)/topmetal1_check.log \
+	        || { echo "gds-check-bad: the check missed $$line"; exit 1; }; \
+	done < $(BAD_CASE)/topmetal1_narrow.txt
 	@echo "gds-check-bad: the check failed as it must"
 
 # layout picture of the routed design

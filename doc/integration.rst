@@ -78,10 +78,15 @@ Pins and power
      - core_rst_n, scan_*, test_mode
 
 Signal pins are on Metal2 to Metal5. The power pins are the TopMetal1
-north-south straps of VDD and VSS. Connect them from the chip's TopMetal2
-east-west straps with vias only. The block's own static IR drop is at most
-3% of the supply on each rail, from its TopMetal1 pins to every cell and
-macro pin, and the chip's grid drop adds to it.
+north-south straps of VDD and VSS, 22 of each, 6 um wide at a pitch of
+100 um and the full height of the core. Connect them from the chip's
+TopMetal2 east-west straps with vias only. The grid assumes a TopMetal2
+strap of each net at least every 100 um, with TopVia2 on every TopMetal1
+strap of that net that it crosses. Each strap takes a TopVia2 with its
+TopMetal1 enclosure (1.9 um), and ``make gds-check`` measures every
+TopMetal1 supply pin and shape against that width. The block's own static
+IR drop is at most 3% of the supply on each rail, from its TopMetal1 pins
+to every cell and macro pin, and the chip's grid drop adds to it.
 
 Test
 ----

@@ -117,6 +117,26 @@ carried residual to half a width step, either way, before it is added,
 when the justification changes. With R never negative, only ``min(R, 32)``
 acts.
 
+Revision B
+~~~~~~~~~~
+
+Revision B adds MODULATION_CONTROL bit 1, CLAMP, which resets to 0. In
+revision A the bit is reserved and reads 0 whatever was written. With
+CLAMP at 0 every pulse code of revision B equals revision A's. With CLAMP
+at 1 the rule for ``C`` above applies at each pixel:
+
+- At the first pixel of a line ``P`` is 0 and ``R`` is 0, so ``C`` is 0
+  and nothing is clamped.
+- Pixel 0 of a pair compares its ``J`` with the ``J`` of the previous
+  pair's pixel 1, and pixel 1 with pixel 0's.
+- A saturated pixel (``W`` = 1023) leaves ``R'`` = 63. When the next
+  pixel's justification differs, it carries 32 instead of 63.
+- ``R`` of 32 or more becomes 32, and ``R`` under 32 is carried as it is.
+
+The clamp needs ``J`` before the add, so it puts the justification
+comparison and a 6-bit select in series with the add of each lane's pixel
+in the chained loop.
+
 Because ``R`` has six bits, the sum splits into a carry-in and a 6-bit
 add: ``E >> 6 = (X >> 6) + carry`` with ``carry = ((X & 63) + C) >= 64``.
 The loop therefore precomputes ``X >> 6``, ``(X >> 6) + 1`` and their
@@ -547,15 +567,19 @@ project's own checks of what it does not measure:
        orientation, pin sides and no pin over a macro, the density around
        the modulator, scan chains and their clocks, routing layers
    * - ``clock-tree-check``
-     - core clock insertion at most 3.0 ns and skew at most 0.6 ns at every
-       corner and mode
+     - core clock insertion at most 3.0 ns and skew at most 0.6 ns, and the
+       slew at every pin of both trees at most 0.2 ns, at every corner and
+       mode; the load of every SRAM read-data net at most 64 fF at the slow
+       corner
    * - ``scan-shift``
      - a shift through all eight chains of the final netlist
    * - ``reset-check``
      - a four-state simulation of the final netlist in which no control
        output is unknown after reset
    * - ``gds-check``
-     - no TopMetal2 shape in the GDS, so the kit's TM2.bR cannot be hit
+     - no TopMetal2 shape in the GDS, so the kit's TM2.bR cannot be hit;
+       every TopMetal1 supply shape of the GDS and pin of the abstract at
+       least 1.9 um wide
 
 Each has a ``-bad`` target that runs it on a broken input from
 ``tests/cases/`` and fails unless the check fails. The design is flat, with

@@ -75,43 +75,156 @@ if {$skew > $skew_limit} {
     incr failures
 }
 
-# Read the slew at every pin of both trees where the constraints limit it on clock paths.
-set constraint_text ""
+# Take the clock-path slew limit of the constraints where it is tighter than the one of the limits file.
+set slew_limit $clock_slew_limit
+set slew_source "the limits file"
 foreach file [list constraints/$mode.sdc constraints/milksnake.sdc] {
-    append constraint_text [read [open $file]]
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]
+            && [regexp {\s([0-9]*\.?[0-9]+)(\s|$)} $line -> value] && $value < $slew_limit} {
+            set slew_limit $value
+            set slew_source $file
+        }
+    }
+    close $handle
 }
-if {[regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $constraint_text -> slew_limit]} {
-    set block [ord::get_db_block]
-    set pending [lmap port {core_clk s_axi_aclk} { [$block findBTerm $port] getNet }]
-    set worst 0.0
-    set checked 0
+puts [format "%s %s: clock slew limit %.3f ns from %s" $mode $corner $slew_limit $slew_source]
+
+proc carries {pin clock_name} {
+    foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq $clock_name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Walk each tree from its source port through every cell whose output carries the clock on (buffers,
+# inverters, gates and muxes), and read the slew at every pin of its nets.
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set pending {}
+    foreach source [get_property $clock sources] {
+        lappend pending [get_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]]
+    }
+    set visited [dict create]
+    set slews {}
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set slew [expr {max([get_property [get_pins $name] slew_max_rise], [get_property [get_pins $name] slew_max_fall])}]
-            incr checked
-            set worst [expr {max($worst, $slew)}]
-            if {$slew > $slew_limit} {
-                puts [format "FAIL %s %s: slew %.3f ns at %s over %.3f ns" $mode $corner $slew $name $slew_limit]
-                incr failures
+        if {[dict exists $visited [get_full_name $net]]} {
+            continue
+        }
+        dict set visited [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            lappend slews [list $slew [get_full_name $pin]]
+            if {[get_property $pin direction] ne "input"} {
+                continue
             }
-            set master [[[$iterm getInst] getMaster] getName]
-            set passes [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] \
-                || $master eq $clock_gate_cell}]
-            if {[$iterm isInputSignal] && $passes} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {[llength $next] && [carries $output $clock_name]} {
+                    lappend pending $next
                 }
             }
         }
     }
-    puts [format "%s %s: %d clock pins, worst slew %.3f ns against %.3f ns" $mode $corner $checked $worst $slew_limit]
-} else {
-    puts "$mode $corner: the constraints set no slew limit on clock paths, so the clock pins are judged by sign-off alone"
+    if {[llength $slews] < 2} {
+        puts "FAIL $mode $corner $clock_name: no tree found behind [get_full_name [get_property $clock sources]]"
+        incr failures
+        continue
+    }
+
+    # Fail where the walk stopped short of a register or macro of the clock.
+    set read_pins [dict create]
+    foreach entry $slews {
+        dict set read_pins [lindex $entry 1] 1
+    }
+    set missed 0
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {![dict exists $read_pins [get_full_name $pin]]} {
+            if {$missed < 5} {
+                puts "FAIL $mode $corner $clock_name: the walk did not reach [get_full_name $pin]"
+            }
+            incr missed
+        }
+    }
+    if {$missed} {
+        puts "FAIL $mode $corner $clock_name: $missed clock pins of registers and macros not read"
+        incr failures
+    }
+
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > $slew_limit} {
+            incr over
+        }
+    }
+    puts [format "%s %s %s: %d clock pins on %d nets, worst slew %.3f ns against %.3f ns" $mode $corner $clock_name \
+        [llength $slews] [dict size $visited] [lindex $slews 0 0] $slew_limit]
+    foreach entry [lrange $slews 0 4] {
+        puts [format "  slew %.3f ns at %s" {*}$entry]
+    }
+    if {$over} {
+        puts [format "FAIL %s %s %s: slew over %.3f ns at %d of %d clock pins" $mode $corner $clock_name \
+            $slew_limit $over [llength $slews]]
+        incr failures
+    }
+}
+
+# Hold every SRAM read-data net to the kit's load limit. Sign-off lifts it, because the platform's Liberty
+# gives it in the wrong unit. The load does not depend on the mode, so it is read once, at the slow corner.
+if {$corner eq "slow" && $mode eq "func"} {
+    set scene [sta::cmd_scene]
+    set loads {}
+    set open 0
+    foreach master $macro_masters {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
+            -filter "direction == output"] {
+            if {![string match A_DOUT* [get_property $pin lib_pin_name]]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                incr open
+                continue
+            }
+            set wire [sta::capacitance_sta_ui [$net wire_capacitance $scene max]]
+            set total [sta::capacitance_sta_ui [$net capacitance $scene max]]
+            if {$wire <= 0.0} {
+                puts "FAIL $mode $corner: read-data net [get_full_name $net] has no extracted wire"
+                incr failures
+            }
+            lappend loads [list $total $wire [get_full_name $pin] [get_full_name $net]]
+        }
+    }
+    if {![llength $loads]} {
+        puts "FAIL $mode $corner: no SRAM read-data pin found"
+        incr failures
+    } else {
+        set loads [lsort -real -decreasing -index 0 $loads]
+        set over 0
+        foreach entry $loads {
+            if {[lindex $entry 0] > $sram_read_load_limit} {
+                incr over
+            }
+        }
+        puts [format "%s %s: %d SRAM read-data nets (%d pins open), worst load %.2f fF against %.2f fF" $mode $corner \
+            [llength $loads] $open [expr {[lindex $loads 0 0] * 1000}] [expr {$sram_read_load_limit * 1000}]]
+        foreach entry [lrange $loads 0 4] {
+            lassign $entry total wire pin net
+            puts [format "  load %.2f fF (wire %.2f fF) at %s, net %s" [expr {$total * 1000}] [expr {$wire * 1000}] $pin $net]
+        }
+        if {$over} {
+            puts [format "FAIL %s %s: read-data load over %.2f fF on %d of %d nets" $mode $corner \
+                [expr {$sram_read_load_limit * 1000}] $over [llength $loads]]
+            incr failures
+        }
+    }
 }
 
 if {$failures} {

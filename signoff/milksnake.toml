@@ -63,5 +63,5 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[timing.macro_pin]]
-name = ["*.u_macro/A_DOUT*"]
-reason = "the SRAM Liberty gives its read-data outputs a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no wire or register input meets; each output drives one capture register placed at the macro's pins"
+name = ["*.u_tone_ram_*.u_macro/A_DOUT*", "*.u_exposure_ram.u_macro/A_DOUT*"]
+reason = "the flow platform's Liberty of RM_IHPSG13_1P_512x64_c2_bm_bist and RM_IHPSG13_1P_64x64_c2_bm_bist gives A_DOUT a max_capacitance of \"6.4e-14\" in a library whose unit is the picofarad, a limit that no wire meets, where the kit's own copy of the same libraries gives 0.064 pF; make clock-tree-check holds every A_DOUT net to 64 fF at the slow corner of the final layout instead"
