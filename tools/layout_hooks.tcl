@@ -16,3 +16,8 @@ proc hook_check_routes {report} {
     detailed_route -check_only -output_drc $report
     puts "wiring faults: [check_wiring -verbose]"
 }
+
+# Let repair change the cells of an ECO's paths in place, and keep their logic.
+proc hook_patch_repair_options {} {
+    list -skip_cell_moves -skip_placing_again -skip_remap
+}

@@ -28,26 +28,8 @@ REFERENCE = gatesyn ref
 EQCHECK = eqcheck
 
 # Prove a netlist of the flow against the RTL: $(call equivalence,netlist).
-# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs
-# one level below. Scan is compared in functional mode, with scan_en held low and the scan outputs
-# taken off both designs.
 define equivalence
-	@rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/inputs
-	@echo "equivalence: $(1)"
-	@start=$$(date +%s); \
-	$(REFERENCE) --top milksnake $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out \
-	    -o $(EQUIVALENCE)/inputs/reference.v $(RTL_FILES) > $(EQUIVALENCE)/reference.log 2>&1 \
-	    || { tail -20 $(EQUIVALENCE)/reference.log; exit 1; }; \
-	cp -r $(SYNTH)/stages $(EQUIVALENCE)/inputs/stages; \
-	perl -0pe 's{^(module\s+milksnake\s*\()(.*?)(\);)}{ my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
-	    $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail" }sme; \
-	    s/^(\s*)output\s+\[7:0\]\s+scan_out;/$$1wire [7:0] scan_out;/m' $(1) > $(EQUIVALENCE)/inputs/netlist.v; \
-	sed -e 's|@LIBERTY@|$(foreach lib,$(LIBERTY),'"'"'$(lib)'"'"',)|; s|,\]|]|; s|@THREADS@|$(NUM_THREADS)|' \
-	    tools/equivalence.yaml > $(EQUIVALENCE)/job.yaml; \
-	cd $$(realpath $(EQUIVALENCE)) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
-	tail -5 check.log; \
-	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	exit $$status
+$(call equivalence_against,$(1),$(RTL_FILES),$(SYNTH)/stages,$(EQUIVALENCE))
 endef
 
 # simulation of a netlist, in four states, with the cell models and without their timing
@@ -74,3 +56,37 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ] && echo "tools: all present"
+
+# Run a layout stage in a folder of its own: $(call layout_stage_in,folder,script,log,NAME=value ...).
+define layout_stage_in
+	@mkdir -p $(dir $(3))
+	@echo "layout: $(strip $(2) in $(1))"
+	@start=$$(date +%s); \
+	$(4) FLOW_DIR=$(1) NETLIST=$(NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$(2).tcl > $(3) 2>&1 \
+	    || { tail -30 $(3); echo "layout: $(2) failed, see $(3)"; exit 1; }; \
+	if grep -E '$(LAYOUT_FAILURES)' $(3); then echo "layout: $(2) stopped, see $(3)"; exit 1; fi; \
+	echo "layout: $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Prove a netlist against RTL: $(call equivalence_against,netlist,RTL files,synthesis stages,folder).
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with its inputs
+# one level below. Scan is compared in functional mode, with scan_en held low and the scan outputs
+# taken off both designs.
+define equivalence_against
+	@rm -rf $(4) && mkdir -p $(4)/inputs
+	@echo "equivalence: $(1) against $(words $(2)) RTL files"
+	@start=$$(date +%s); \
+	$(REFERENCE) --top milksnake $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    -o $(4)/inputs/reference.v $(2) > $(4)/reference.log 2>&1 \
+	    || { tail -20 $(4)/reference.log; exit 1; }; \
+	cp -r $(3) $(4)/inputs/stages; \
+	perl -0pe 's{^(module\s+milksnake\s*\()(.*?)(\);)}{ my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+	    $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports$$tail" }sme; \
+	    s/^(\s*)output\s+\[7:0\]\s+scan_out;/$$1wire [7:0] scan_out;/m' $(1) > $(4)/inputs/netlist.v; \
+	sed -e 's|@LIBERTY@|$(foreach lib,$(LIBERTY),'"'"'$(lib)'"'"',)|; s|,\]|]|; s|@THREADS@|$(NUM_THREADS)|' \
+	    tools/equivalence.yaml > $(4)/job.yaml; \
+	cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
+	tail -5 check.log; \
+	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
