@@ -11,9 +11,13 @@ NETLIST = $(SYNTH)/milksnake.v
 EARLY = $(BUILD)/early
 BAD_CASE = $(BUILD)/cases
 GDS = $(FLOW)/milksnake.gds
-FINAL_NETLIST = $(FLOW)/12_final.v
+# The hand-off and the own checks of the final layout read VIEWS, revision A's layout by default.
+VIEWS ?= $(FLOW)
+VIEW_GDS = $(VIEWS)/milksnake.gds
+FINAL_NETLIST = $(VIEWS)/12_final.v
 CHECKS = $(BUILD)/checks
-HANDOFF ?= build/handoff
+HANDOFF_ROOT = build/handoff
+HANDOFF ?= $(HANDOFF_ROOT)/revision_a
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
@@ -73,7 +77,8 @@ ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
 ROUTE_KEY := $(call chain,$(ANTENNAS_KEY) $(call hash,flow/route.tcl) $(call section,detailed routing))
 FINAL_KEY := $(call chain,$(ROUTE_KEY) $(call hash,flow/final.tcl))
 GDS_KEY := $(call chain,$(FINAL_KEY) $(call hash,flow/gds.py))
-HANDOFF_KEY := $(call chain,$(GDS_KEY) $(call hash,flow/handoff_abstract.tcl flow/handoff_corner.tcl \
+HANDOFF_BASE_KEY ?= $(GDS_KEY)
+HANDOFF_KEY := $(call chain,$(HANDOFF_BASE_KEY) $(call hash,flow/handoff_abstract.tcl flow/handoff_corner.tcl \
     flow/handoff_constraints.tcl constraints/func.sdc constraints/shift.sdc))
 
 # synthesis
@@ -136,53 +141,63 @@ $(FLOW)/11_route.odb: $(call stamp,route,$(ROUTE_KEY)) $(FLOW)/10_antennas.odb
 $(FLOW)/12_final.odb: $(call stamp,final,$(FINAL_KEY)) $(FLOW)/11_route.odb
 	$(call layout_stage,final,$(FLOW)/logs/12_final.log)
 
-# Merge the cells' layouts into the routed design.
-$(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
-	@echo "layout: gds"
+# Merge the cells' layouts into a routed design: $(call gds_merge,folder).
+define gds_merge
+	@echo "layout: gds in $(1)"
 	@start=$$(date +%s); \
-	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/12_final.def -rd gds=$@ -rd tech=$(PLATFORM)/sg13g2.lyt \
-	    -rd lefs="$(LEF_VIEWS)" -rd cells="$(GDS_VIEWS)" > $(FLOW)/logs/13_gds.log 2>&1 \
-	    || { tail -20 $(FLOW)/logs/13_gds.log; echo "layout: gds failed, see $(FLOW)/logs/13_gds.log"; exit 1; }; \
-	tail -3 $(FLOW)/logs/13_gds.log; \
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/12_final.def -rd gds=$(1)/milksnake.gds -rd tech=$(PLATFORM)/sg13g2.lyt \
+	    -rd lefs="$(LEF_VIEWS)" -rd cells="$(GDS_VIEWS)" > $(1)/logs/13_gds.log 2>&1 \
+	    || { tail -20 $(1)/logs/13_gds.log; echo "layout: gds failed, see $(1)/logs/13_gds.log"; exit 1; }; \
+	tail -3 $(1)/logs/13_gds.log; \
 	echo "layout: gds took $$(( $$(date +%s) - start )) s"
+endef
+
+$(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
+	$(call gds_merge,$(FLOW))
 
 # hand-off views
+# make handoff writes revision A's views, then revision B's from the ECO's layout, each to a folder of its own.
+handoff:
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory eco-gds
+	@$(REVISION_B_VIEWS) handoff-views
+
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-handoff: $(HANDOFF)/milksnake.gds $(HANDOFF)/milksnake.lef $(HANDOFF)/milksnake.v \
+handoff-views: $(HANDOFF)/milksnake.gds $(HANDOFF)/milksnake.lef $(HANDOFF)/milksnake.v \
     $(VIEW_CORNERS:%=$(HANDOFF)/milksnake_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/milksnake_%.spef) \
     $(VIEW_MODES:%=$(HANDOFF)/milksnake_%.sdc)
 	@echo "handoff: views in $(HANDOFF)"
 
-$(HANDOFF)/milksnake.gds: $(call stamp,handoff,$(HANDOFF_KEY)) $(GDS)
+$(HANDOFF)/milksnake.gds: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY)) $(VIEW_GDS)
 	@mkdir -p $(@D)
 	@echo "handoff: gds"
-	@cp $(GDS) $@
+	@cp $(VIEW_GDS) $@
 
-$(HANDOFF)/milksnake.v: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
+$(HANDOFF)/milksnake.v: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY)) $(VIEWS)/12_final.odb
 	@mkdir -p $(@D)
 	@echo "handoff: netlist"
 	@cp $(FINAL_NETLIST) $@
 
-$(HANDOFF)/milksnake.lef: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
-	$(call layout_stage,handoff_abstract,$(HANDOFF)/logs/abstract.log,HANDOFF_DIR=$(HANDOFF))
+$(HANDOFF)/milksnake.lef: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY)) $(VIEWS)/12_final.odb
+	$(call layout_stage,handoff_abstract,$(HANDOFF)/logs/abstract.log,HANDOFF_DIR=$(HANDOFF) VIEW_DIR=$(VIEWS))
 
 # Write each corner's timing model and parasitics in a session of its own.
-$(HANDOFF)/milksnake_%.lib $(HANDOFF)/milksnake_%.spef: $(call stamp,handoff,$(HANDOFF_KEY)) $(FLOW)/12_final.odb
-	$(call layout_stage,handoff_corner,$(HANDOFF)/logs/corner_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_CORNER=$*)
+$(HANDOFF)/milksnake_%.lib $(HANDOFF)/milksnake_%.spef: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY)) $(VIEWS)/12_final.odb
+	$(call layout_stage,handoff_corner,$(HANDOFF)/logs/corner_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_DIR=$(VIEWS) VIEW_CORNER=$*)
 
 # The port budgets of each mode count from the clock arrivals of the slow and the fast corner.
-$(HANDOFF)/milksnake_%.sdc: $(call stamp,handoff,$(HANDOFF_KEY)) $(HANDOFF)/milksnake_slow_1p08V_125C.spef \
+$(HANDOFF)/milksnake_%.sdc: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY)) $(HANDOFF)/milksnake_slow_1p08V_125C.spef \
     $(HANDOFF)/milksnake_fast_1p32V_m40C.spef
-	$(call layout_stage,handoff_constraints,$(HANDOFF)/logs/constraints_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_MODE=$*)
+	$(call layout_stage,handoff_constraints,$(HANDOFF)/logs/constraints_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_DIR=$(VIEWS) VIEW_MODE=$*)
 
 # Measure the clock trees and the SRAM read-data loads at every corner and mode of the final layout.
 CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
-clock-tree-check: $(FLOW)/12_final.odb
+clock-tree-check: $(VIEWS)/12_final.odb
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
-	    MODE=$$mode CORNER=$$corner FINAL_DEF=$(FLOW)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
+	    MODE=$$mode CORNER=$$corner FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
 	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_check.tcl \
 	        > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL)|sinks|slew|load' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
@@ -190,7 +205,7 @@ clock-tree-check: $(FLOW)/12_final.odb
 	[ $$failed -eq 0 ] || { echo "clock-tree-check: failed"; exit 1; }
 
 # The check must fail on limits that the trees and the read-data nets cannot meet, on each limit.
-clock-tree-check-bad: $(FLOW)/12_final.odb
+clock-tree-check-bad: $(VIEWS)/12_final.odb
 	@mkdir -p $(BAD_CASE)
 	@if $(MAKE) --no-print-directory clock-tree-check CLOCK_TREE_LIMITS=tests/cases/clock_tree_tight_limits.tcl \
 	    CHECKS=$(BAD_CASE) > $(BAD_CASE)/clock_tree.log 2>&1; then \
@@ -202,11 +217,11 @@ clock-tree-check-bad: $(FLOW)/12_final.odb
 	@echo "clock-tree-check-bad: the check failed as it must"
 
 # Shift a pattern through every scan chain of the final netlist.
-scan-shift: $(FLOW)/12_final.odb
+scan-shift: $(VIEWS)/12_final.odb
 	$(call netlist_simulation,$(FINAL_NETLIST),tests/scan_shift_tb.sv,scan_shift_tb,$(CHECKS)/scan_shift.log)
 
 # The shift must fail on a netlist with one chain cut.
-scan-shift-bad: $(FLOW)/12_final.odb
+scan-shift-bad: $(VIEWS)/12_final.odb
 	@mkdir -p $(BAD_CASE)
 	@perl tests/cases/scan_chain_cut.pl < $(FINAL_NETLIST) > $(BAD_CASE)/scan_chain_cut.v
 	@if $(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(BAD_CASE)/scan_chain_cut.v CHECKS=$(BAD_CASE) \
@@ -216,11 +231,11 @@ scan-shift-bad: $(FLOW)/12_final.odb
 	@echo "scan-shift-bad: the shift failed as it must"
 
 # Check that no control output is unknown after reset in the final netlist.
-reset-check: $(FLOW)/12_final.odb
+reset-check: $(VIEWS)/12_final.odb
 	$(call netlist_simulation,$(FINAL_NETLIST),tests/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x.log)
 
 # The check must fail on a netlist whose AXI slave is never reset.
-reset-check-bad: $(FLOW)/12_final.odb
+reset-check-bad: $(VIEWS)/12_final.odb
 	@mkdir -p $(BAD_CASE)
 	@perl tests/cases/axi_slave_no_reset.pl < $(FINAL_NETLIST) > $(BAD_CASE)/axi_slave_no_reset.v
 	@if $(MAKE) --no-print-directory reset-check FINAL_NETLIST=$(BAD_CASE)/axi_slave_no_reset.v CHECKS=$(BAD_CASE) \
@@ -232,20 +247,20 @@ reset-check-bad: $(FLOW)/12_final.odb
 # Check that the GDS leaves TopMetal2 to the chip, and that the supply straps of the GDS and the abstract
 # are wide enough for the chip's TopVia2.
 ABSTRACT ?= $(HANDOFF)/milksnake.lef
-gds-check: $(GDS) $(ABSTRACT)
-	klayout -b -r scripts/check_gds.py -rd gds=$(GDS) -rd abstract=$(ABSTRACT)
+gds-check: $(VIEW_GDS) $(ABSTRACT)
+	klayout -b -r scripts/check_gds.py -rd gds=$(VIEW_GDS) -rd abstract=$(ABSTRACT)
 
 # The check must fail on the GDS with two TopMetal2 straps 3 um apart, and on the GDS and abstract with
 # one supply strap narrowed to 1.64 um.
-gds-check-bad: $(GDS) $(ABSTRACT)
+gds-check-bad: $(VIEW_GDS) $(ABSTRACT)
 	@mkdir -p $(BAD_CASE)
-	@klayout -b -r tests/cases/gds_topmetal2.py -rd gds=$(GDS) -rd bad_gds=$(BAD_CASE)/topmetal2.gds
+	@klayout -b -r tests/cases/gds_topmetal2.py -rd gds=$(VIEW_GDS) -rd bad_gds=$(BAD_CASE)/topmetal2.gds
 	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal2.gds -rd abstract=$(ABSTRACT) \
 	    > $(BAD_CASE)/gds_check.log 2>&1; then \
 	    cat $(BAD_CASE)/gds_check.log; echo "gds-check-bad: the check passed TopMetal2 straps"; exit 1; fi
 	@grep -E '^FAIL (.*TopMetal2|TM2)' $(BAD_CASE)/gds_check.log \
 	    || { echo "gds-check-bad: no TopMetal2 failure"; exit 1; }
-	@klayout -b -r tests/cases/topmetal1_narrow.py -rd gds=$(GDS) -rd abstract=$(ABSTRACT) \
+	@klayout -b -r tests/cases/topmetal1_narrow.py -rd gds=$(VIEW_GDS) -rd abstract=$(ABSTRACT) \
 	    -rd bad_gds=$(BAD_CASE)/topmetal1_narrow.gds -rd bad_abstract=$(BAD_CASE)/topmetal1_narrow.lef \
 	    -rd expected=$(BAD_CASE)/topmetal1_narrow.txt
 	@if klayout -b -r scripts/check_gds.py -rd gds=$(BAD_CASE)/topmetal1_narrow.gds \
@@ -262,23 +277,30 @@ layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=runs/milksnake_layout.png ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# Rebuild every stage from the sources, run the whole sign-off and then the project's own checks. The
-# experiments under exp/ stay.
+# Rebuild both revisions from the sources, run each whole sign-off and then the project's own checks.
+# The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
     reset-check reset-check-bad gds-check gds-check-bad
+ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
+	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT)
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds
 	@passed=0; failed=0; \
-	echo "signoff: whole run"; \
-	if signoff run signoff/milksnake.toml -j $(NUM_THREADS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 \
-	    && grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: the verdict is not SIGNOFF PASS"; fi; \
-	tail -3 $(BUILD)/signoff.log; \
-	for check in $(OWN_CHECKS); do \
-	    echo "signoff: $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
+	for revision in a b; do \
+	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
+	    else config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; fi; \
+	    echo "signoff: whole run of revision $$revision"; \
+	    if signoff run $$config -j $(NUM_THREADS) --out $$out/signoff > $$out/signoff.log 2>&1 \
+	        && grep -q '^SIGNOFF PASS' $$out/signoff.log; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: revision $$revision is not SIGNOFF PASS"; fi; \
+	    tail -3 $$out/signoff.log; \
+	    for check in $$checks; do \
+	        echo "signoff: $$check"; \
+	        if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
+	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -348,4 +370,77 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF)
+	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT)
+
+# Revision B ECO
+# The ECO patches revision A's final database with the netlist that synthesis makes of the revision B
+# sources, and writes its views to a folder of its own. ECO_BASE names the routed base.
+ECO_BASE ?= $(FLOW)
+REVISION_B_BUILD ?= $(REVISION_B)
+REVISION_B_NETLIST = $(REVISION_B_BUILD)/synth/milksnake.v
+REVISION_B_RTL = $(shell jq -r '.files[]' $(REVISION_B)/design.json 2>/dev/null)
+ECO_FLOW = $(REVISION_B_BUILD)/flow
+ECO_KEY := $(call chain,$(FINAL_KEY) $(REVISION_B_KEY) \
+    $(call hash,tools/synth.tcl constraints/milksnake.sdc flow/eco.tcl scripts/eco_patch.py tools/layout_hooks.tcl))
+ECO_GDS_KEY := $(call chain,$(ECO_KEY) $(call hash,flow/gds.py))
+.PHONY: revision-b-synth eco eco-gds eco-equivalence eco-equivalence-bad eco-signoff
+
+# Synthesis of revision B runs in a make of its own, which keeps its own keys in its build folder.
+revision-b-synth: $(REVISION_B)/design.json
+	@$(MAKE) --no-print-directory synth BUILD=$(REVISION_B_BUILD) DESIGN_JSON=$(REVISION_B)/design.json
+
+eco: $(ECO_FLOW)/12_final.odb
+eco-gds: $(ECO_FLOW)/milksnake.gds
+
+$(ECO_FLOW)/12_final.odb: $(call stamp,eco,$(ECO_KEY)) $(ECO_BASE)/12_final.odb $(REVISION_B)/design.json
+	@$(MAKE) --no-print-directory synth BUILD=$(REVISION_B_BUILD) DESIGN_JSON=$(REVISION_B)/design.json
+	$(call layout_stage_in,$(ECO_FLOW),eco,$(ECO_FLOW)/logs/eco.log,BASE_DIR=$(ECO_BASE) ECO_NETLIST=$(REVISION_B_NETLIST))
+	@grep -v -E '^(added|spares|removed|moved|resized):' $(ECO_FLOW)/reports/eco.rpt
+
+$(ECO_FLOW)/milksnake.gds: $(call stamp,eco_gds,$(ECO_GDS_KEY)) $(ECO_FLOW)/12_final.odb
+	$(call gds_merge,$(ECO_FLOW))
+
+# equivalence of the ECO's netlist with the revision B RTL
+ECO_PROVED_NETLIST ?= $(ECO_FLOW)/12_final.v
+ECO_EQUIVALENCE ?= $(REVISION_B_BUILD)/equivalence
+eco-equivalence: $(ECO_FLOW)/12_final.odb
+	$(call equivalence_against,$(ECO_PROVED_NETLIST),$(REVISION_B_RTL),$(REVISION_B_BUILD)/synth/stages,$(ECO_EQUIVALENCE))
+
+# The proof must fail on the ECO's netlist with the clamp register held at its reset value.
+eco-equivalence-bad: $(ECO_FLOW)/12_final.odb
+	@mkdir -p $(REVISION_B_BUILD)/cases
+	@perl tests/cases/eco_clamp_held.pl < $(ECO_FLOW)/12_final.v > $(REVISION_B_BUILD)/cases/clamp_held.v
+	@if $(MAKE) --no-print-directory eco-equivalence ECO_PROVED_NETLIST=$(REVISION_B_BUILD)/cases/clamp_held.v \
+	    ECO_EQUIVALENCE=$(REVISION_B_BUILD)/cases/equivalence > $(REVISION_B_BUILD)/cases/equivalence.log 2>&1; then \
+	    cat $(REVISION_B_BUILD)/cases/equivalence.log; echo "eco-equivalence-bad: the proof passed a held clamp register"; exit 1; fi
+	@grep -E 'Verdict|equivalence: exit' $(REVISION_B_BUILD)/cases/equivalence.log
+	@echo "eco-equivalence-bad: the proof failed as it must"
+
+# Revision B's hand-off and own checks run the same rules on the ECO's layout.
+REVISION_B_VIEWS = $(MAKE) --no-print-directory VIEWS=$(ECO_FLOW) CHECKS=$(REVISION_B_BUILD)/checks \
+    BAD_CASE=$(REVISION_B_BUILD)/cases HANDOFF=$(HANDOFF_ROOT)/revision_b HANDOFF_BASE_KEY=$(ECO_GDS_KEY)
+
+# Check that the ECO left revision A's outline, rows, macros, pins and supply wiring as they were.
+eco-unchanged: $(ECO_FLOW)/12_final.odb
+	python3 scripts/check_unchanged.py $(ECO_BASE)/12_final.def $(ECO_FLOW)/12_final.def
+
+# The check must fail on the ECO's layout with one SRAM moved by a site.
+eco-unchanged-bad: $(ECO_FLOW)/12_final.odb
+	@mkdir -p $(REVISION_B_BUILD)/cases
+	@python3 tests/cases/macro_moved.py $(ECO_FLOW)/12_final.def $(REVISION_B_BUILD)/cases/macro_moved.def
+	@if python3 scripts/check_unchanged.py $(ECO_BASE)/12_final.def $(REVISION_B_BUILD)/cases/macro_moved.def \
+	    > $(REVISION_B_BUILD)/cases/unchanged.log 2>&1; then \
+	    cat $(REVISION_B_BUILD)/cases/unchanged.log; echo "eco-unchanged-bad: the check passed a moved SRAM"; exit 1; fi
+	@grep FAIL $(REVISION_B_BUILD)/cases/unchanged.log
+	@echo "eco-unchanged-bad: the check failed as it must"
+
+# the own checks of the final layout, on revision B
+ECO_VIEW_CHECKS = clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad reset-check reset-check-bad \
+    gds-check gds-check-bad
+$(ECO_VIEW_CHECKS:%=eco-%): eco-%: $(ECO_FLOW)/milksnake.gds
+	@$(REVISION_B_VIEWS) $*
+.PHONY: eco-unchanged eco-unchanged-bad $(ECO_VIEW_CHECKS:%=eco-%)
+
+# the whole sign-off of revision B
+eco-signoff: $(ECO_FLOW)/milksnake.gds
+	signoff run signoff/milksnake_eco.toml -j $(NUM_THREADS) --out $(REVISION_B_BUILD)/signoff

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set handoff_dir $::env(HANDOFF_DIR)
+set flow_dir $::env(VIEW_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set handoff_dir $::env(HANDOFF_DIR)
+set flow_dir $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 load_stage_corners 12_final
 read_spef -corner slow $handoff_dir/milksnake_slow_1p08V_125C.spef

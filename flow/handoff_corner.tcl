@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set handoff_dir $::env(HANDOFF_DIR)
+set flow_dir $::env(VIEW_DIR)
 
 # Each corner names its SRAM corner and the scale of the wire capacitance. The kit has fast SRAM views
 # at -55 C only. Its reference extraction rules are nominal, so the slow and fast parasitics take the

@@ -135,18 +135,24 @@ limit = round(minimum * units)
 print(f"TopMetal1 supply shapes must be {minimum:.2f} um wide: TopVia2 {via_width:.2f} um (TV2.a) "
       f"with {enclosure:.2f} um of TopMetal1 around it (TV2.c)")
 
+# Pass merged shapes that are all wide enough, and fail each narrow place.
+def judge_width(shapes, what, count=None):
+    shapes.merge()
+    count = shapes.count() if count is None else count
+    narrow = list(narrow_places(shapes, limit))
+    if shapes.is_empty():
+        result(False, f"{what}: no shape for the chip to join")
+    elif not narrow:
+        result(True, f"{what}: {count} shapes at least {minimum:.2f} um wide")
+    for width, box in narrow:
+        result(False, f"{what} {place(width, box, units)}")
+
+
 # Every TopMetal1 shape of the block is supply, because signals stay on Metal1 to Metal5.
 for purpose, name in TOP_METAL_1_PURPOSES.items():
     index = layout.find_layer(TOP_METAL_1, purpose)
     shapes = pya.Region() if index is None else pya.Region(top.begin_shapes_rec(index))
-    shapes.merge()
-    narrow = list(narrow_places(shapes, limit))
-    if shapes.is_empty():
-        result(False, f"layout has no TopMetal1 {name} shape for the chip to join")
-    elif not narrow:
-        result(True, f"layout TopMetal1 {name}: {shapes.count()} shapes at least {minimum:.2f} um wide")
-    for width, box in narrow:
-        result(False, f"layout TopMetal1 {name} {place(width, box, units)}")
+    judge_width(shapes, f"layout TopMetal1 {name}")
 
 # Measure every supply pin of the abstract that the chip sees.
 if "abstract" not in globals():
@@ -160,14 +166,7 @@ else:
         shapes = pya.Region()
         for outline in outlines:
             shapes.insert(pya.Polygon([pya.Point(round(x * units), round(y * units)) for x, y in outline]))
-        shapes.merge()
-        narrow = list(narrow_places(shapes, limit))
-        if shapes.is_empty():
-            result(False, f"abstract pin {pin} has no TopMetal1 shape for the chip to join")
-        elif not narrow:
-            result(True, f"abstract pin {pin}: {len(outlines)} TopMetal1 shapes at least {minimum:.2f} um wide")
-        for width, box in narrow:
-            result(False, f"abstract pin {pin} on TopMetal1 {place(width, box, units)}")
+        judge_width(shapes, f"abstract pin {pin} on TopMetal1", len(outlines))
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

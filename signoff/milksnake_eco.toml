@@ -9,6 +9,29 @@ synth = "build/revision_b/synth/milksnake.v"
 def = "build/revision_b/flow/12_final.def"
 gds = "build/revision_b/flow/milksnake.gds"
 
+# Revision B starts from revision A's routed layout. Its clock tree, pins, outline, ports and the
+# grid's own layers stay as they are.
+[frozen]
+start = "build/flow/12_final.def"
+keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_registers.clamp*", "spare_*"]
+reason = "the clamp register of MODULATION_CONTROL bit 1 is a spare scan flop, renamed, that joins a leaf of the axi_clk tree and an axi_clk scan chain, so the tree gains that sink and loses the spare"
+
+# ECO size: at most 300 cells added or moved, with the removed and resized ones recorded
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
 # activity for power and static drop
 [power]
 workload = "test=workload,seed=1"
