@@ -550,6 +550,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "repair: [dict size $repair_cells] cells of the loop and the patch may change"
+
+# Buffer the nets that the patch loaded past the fanout limit, then repair setup.
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning \
     {*}[hook patch_repair_options]
 foreach inst $held_cells {
