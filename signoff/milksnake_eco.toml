@@ -34,7 +34,7 @@ value = "cells_resized"
 
 # activity for power and static drop
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,revision=b"
 
 # functional mode first, then scan shift
 [[mode]]
