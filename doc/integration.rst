@@ -7,8 +7,9 @@ with its own power grid up to TopMetal1, and leaves TopMetal2 to the chip.
 Views
 -----
 
-``make handoff`` writes the views of revision A's routed layout to
-``build/handoff/``. Revision B's views are not built yet. The mode SDCs
+``make handoff`` writes the views of both revisions, revision A's to
+``build/handoff/revision_a/`` and revision B's to
+``build/handoff/revision_b/``, with the same file names. The mode SDCs
 refer to two register clock pins of the netlist for their port budgets,
 so read them with ``milksnake.v`` linked. The timing models carry no
 on-chip variation derate, so apply the chip's own.
@@ -35,7 +36,33 @@ on-chip variation derate, so apply the chip's own.
 
 Each timing model is written in a session with only its own corner loaded,
 and from an SDC without driving cells, so the fast model carries fast
-clock-to-output times.
+clock-to-output times. The slow model is at 1.08 V and 125 C with the SRAMs'
+slow views, the typical one at 1.2 V and 25 C, and the fast one at 1.32 V
+and -40 C with the SRAMs' fast views, which the kit gives at -55 C only.
+Each corner's parasitics come from one extraction, with the wire
+capacitance scaled by 1.12 for slow and 0.88 for fast, the spread of the
+kit's rule sets.
+
+Revisions
+~~~~~~~~~
+
+Revision B is revision A's routed layout with a functional ECO: the
+residual clamp of MODULATION_CONTROL bit 1 (``plan.rst``, Revision B). The
+two revisions have the same outline, pins and pin order, macros, power
+grid, clock tree and TopMetal1, so one floorplan and one chip grid serve
+both. They differ in about 200 standard cells and their routing near the
+modulator and the register file, in the netlist, in the timing models of
+the paths through the modulator, and in scan chain 4, which holds one flop
+more in revision B (533 against 532). A chip built for revision A takes
+revision B by swapping the views.
+
+Revision A's views come from the flow (``make gds``), revision B's from the
+ECO stage on revision A's database (``make eco-gds``), through the same
+hand-off scripts. Both were signed off by the machine's sign-off command
+with the same limits (``runs/README.rst``). What those runs and the own
+checks do not judge is listed there and in the README: the abstract is
+checked only for its TopMetal1 pin widths, and the timing models were not
+compared with a flat timing run of a chip.
 
 Clocks
 ------

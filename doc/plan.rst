@@ -533,8 +533,21 @@ Revision B changes the modulator loop of both lanes and adds one register
 bit. Revision A therefore keeps at least 2 ns of setup slack on the loop at
 the slow corner (2.01 ns after placement, ``runs/place_2.rst``), places 42
 spare cells beside the modulator and 42 beside the register file, keeps
-the placement density around the modulator below the average (25% against
-29%), and reserves MODULATION_CONTROL bit 1.
+the placement density around the modulator below the average (24% against
+28%), and reserves MODULATION_CONTROL bit 1.
+
+The ECO (``flow/eco.tcl``, ``make eco``) runs on revision A's routed
+database. It compares the layout's logic with the netlist that synthesis
+makes of the patched RTL, by simulation of both on random patterns, and
+adds only the logic that differs: pixel 0's clamp is cut in at layout nets
+that already carry the unclamped function, and pixel 1's cone is copied.
+The clamp register is a spare scan flop beside the modulator, renamed, on
+a leaf of the axi_clk tree and in scan chain 4. Repair then buffers and
+resizes only the cells of the modulator loop and the patch, the touched
+nets are routed again, and fill and the views follow. Macros, clock tree,
+power grid and pins stay as they are, and ``make eco-unchanged`` compares
+them with revision A. The patch gates did not use the spare gates, which
+global placement had spread over 500 um, too far for the loop's timing.
 
 Verification
 ------------
@@ -553,9 +566,12 @@ Sign-off
 --------
 
 The machine's ``signoff`` command, configured in ``signoff/milksnake.toml``
-with the locked limits, is the design's sign-off. ``make signoff`` rebuilds
-the design from a clean checkout to GDS and runs it whole, then the
-project's own checks of what it does not measure:
+for revision A and ``signoff/milksnake_eco.toml`` for revision B, both with
+the locked limits, is the design's sign-off. Revision B's configuration
+also freezes revision A's clock tree, pins, outline, ports and TopMetal1,
+and holds the ECO to 300 cells added or moved. ``make signoff`` rebuilds
+both revisions from a clean checkout to GDS, runs each sign-off whole, then
+the project's own checks of what it does not measure:
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +597,12 @@ project's own checks of what it does not measure:
        every TopMetal1 supply shape of the GDS and pin of the abstract at
        least 1.9 um wide
 
-Each has a ``-bad`` target that runs it on a broken input from
-``tests/cases/`` and fails unless the check fails. The design is flat, with
+On revision B the same checks run as ``eco-clock-tree-check`` and so on,
+together with ``eco-unchanged`` (outline, rows, macros, pins and supply
+wiring equal to revision A's) and ``eco-equivalence`` (the ECO netlist
+proved equal to the patched RTL, with scan held off). Each has a ``-bad``
+target that runs it on a broken input from ``tests/cases/`` and fails
+unless the check fails. The design is flat, with
 no hardened partition, so there is no flat timing across a hierarchy to
 check: sign-off's own timing is already flat.
 

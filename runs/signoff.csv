@@ -16,3 +16,23 @@ milksnake,setup_slack_ns,1.06808
 milksnake,synth_cells,22818
 milksnake,timed_endpoints,24439
 milksnake,wire_length_um,2.07351e+06
+milksnake_eco,bench_latency_cycles,16
+milksnake_eco,bench_line_cycles,2050
+milksnake_eco,bench_stream_end_ns,633660
+milksnake_eco,bench_stream_start_ns,355544
+milksnake_eco,cell_area_um2,542244
+milksnake_eco,core_area_um2,2.92625e+06
+milksnake_eco,die_area_um2,3.00303e+06
+milksnake_eco,eco_cells,215
+milksnake_eco,eco_cells_removed,91
+milksnake_eco,eco_cells_resized,49
+milksnake_eco,excepted_endpoints,4788
+milksnake_eco,exceptions,7
+milksnake_eco,hold_slack_ns,0.053731
+milksnake_eco,max_delays_ns,48.474
+milksnake_eco,period_ns,8.474
+milksnake_eco,power_mw,24.1102
+milksnake_eco,setup_slack_ns,0.23531
+milksnake_eco,synth_cells,22875
+milksnake_eco,timed_endpoints,24445
+milksnake_eco,wire_length_um,2.08818e+06
