@@ -290,10 +290,11 @@ responds OKAY.
    * - 0x0010
      - MODULATION_CONTROL
      - RW
-     - [0] CARRY, the residual is carried (1); [1] reserved for the
-       residual clamp of revision B, reads 0; [25:16] JOIN_EDGE, the
-       trailing edge from which an automatic justification joins the
-       previous pulse (0x300)
+     - [0] CARRY, the residual is carried (1); [1] CLAMP in revision B,
+       the carried residual is clamped to half a width step when the
+       justification changes (0), reserved in revision A, where it reads
+       0; [25:16] JOIN_EDGE, the trailing edge from which an automatic
+       justification joins the previous pulse (0x300)
    * - 0x0014
      - COUNTER_CLEAR
      - WO
