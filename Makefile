@@ -357,8 +357,14 @@ $(REVISION_B)/design.json: $(call stamp,revision_b_sources,$(REVISION_B_KEY))
 bench:
 	signoff run signoff/milksnake.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench
 
+# revision B's RTL, bench, coverage and mutant checks
+eco-bench: $(REVISION_B)/design.json
+	signoff run signoff/milksnake_eco.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(REVISION_B_BUILD)/bench
+
 # Run every step of continuous integration, go on past a failure, and close with the count.
-CI_STEPS = bench place equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = bench eco-bench place equivalence early check-floorplan check-floorplan-bad eco-equivalence \
+    eco-equivalence-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -383,7 +389,7 @@ ECO_FLOW = $(REVISION_B_BUILD)/flow
 ECO_KEY := $(call chain,$(FINAL_KEY) $(REVISION_B_KEY) \
     $(call hash,tools/synth.tcl constraints/milksnake.sdc flow/eco.tcl scripts/eco_patch.py tools/layout_hooks.tcl))
 ECO_GDS_KEY := $(call chain,$(ECO_KEY) $(call hash,flow/gds.py))
-.PHONY: revision-b-synth eco eco-gds eco-equivalence eco-equivalence-bad eco-signoff
+.PHONY: revision-b-synth eco eco-bench eco-gds eco-equivalence eco-equivalence-bad eco-signoff
 
 # Synthesis of revision B runs in a make of its own, which keeps its own keys in its build folder.
 revision-b-synth: $(REVISION_B)/design.json
