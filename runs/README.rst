@@ -133,6 +133,63 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 
      -
      -
+   * - `closure-1 <closure_1.rst>`_
+     - GDS, sign-off slack, electrical, clocks, grid and IR passed
+     - 1.068
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - 540,980
+   * - `signoff-4 <signoff_4.rst>`_
+     - whole sign-off of revision A, SIGNOFF PASS, recorded
+     - 1.068
+     - 0
+     - 0.076
+     - 0
+     - 0 and 0
+     - 540,980
+   * - `eco-1 <eco_1.rst>`_
+     - revision B ECO, sign-off electrical failed (fanout)
+     - 0.442 (loop, flow)
+     - 0
+     - 0.100, flow
+     - not rerouted globally
+     - 0
+     - -
+   * - `eco-2 <eco_1.rst>`_
+     - revision B ECO to GDS
+     - 0.411 (loop, flow)
+     - 0
+     - 0.078, flow
+     - not rerouted globally
+     - 0
+     - -
+   * - `signoff-5 <eco_1.rst>`_
+     - whole sign-off of revision B, recorded; one simulation build stopped by hand
+     - 0.235
+     - 0
+     - 0.054
+     - not rerouted globally
+     - 0 and 0
+     - 542,244
+   * - `signoff-6 <signoff_6.rst>`_
+     - clean rebuild of both revisions, both SIGNOFF PASS, 22 own checks passed
+     - 1.068 and 0.235
+     - 0
+     - 0.076 and 0.054
+     - 0
+     - 0 and 0
+     - 540,980 and 542,244
+   * - `release-1 <release_1.rst>`_
+     - release runs of both configurations
+     - 1.068 and 0.235
+     - 0
+     - 0.076 and 0.054
+     - 0
+     - 0 and 0
+     - 540,980 and 542,244
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
-routed route-3.
+routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
+in about 200 cells near the modulator, too few to show at that scale.
