@@ -61,7 +61,7 @@ plusargs (``test=NAME``) in ``design.json``.
      - serious
      - Counters and sticky status live in the core domain and are read as
        levels. AXI requests into the core act on one phase-qualified edge.
-     - bench ``test=counters``
+     - bench ``test=counters``, ``test=reset_length``
    * - R6
      - Tone 255 gives tone index 31 and fraction 7. The clamped upper
        corner is node 31 in the same bank, so a fixed bank swap reads node

@@ -212,12 +212,16 @@ low turns the rest of the tail into a flush. That cycle's edge is a flush
 position, pix_ready falls, and the engine makes the remaining positions of
 the tail, one at every edge, with the padding position and the turnaround
 of each tail line in their usual places. The next page's pairs already
-transferred stay in the line buffers. When the tail is complete the engine
-raises pix_ready again and takes the next page from the pair where it
-stopped. Its first two lines complete no windows, so nothing is lost. A
-source with nothing to send after pix_page_end therefore gets two padding
-lines of 2,050 cycles each, starting at the first cycle in which the engine
-is ready for the next page.
+transferred stay in the line buffers. pix_ready rises again at the
+turnaround of the last tail line, as at the end of any line, and the engine
+takes the next page from the pair where it stopped. So if the flush
+position is pair ``p`` of the first tail line, the next pair can be
+transferred ``4100 - p`` edges after it, and ``2050 - p`` edges after it if
+the flush position is in the second tail line. The next page's first two
+lines complete no windows, so nothing is lost. A source with nothing to
+send after pix_page_end therefore gets two padding lines of 2,050 cycles
+each, starting at the first cycle in which the engine is ready for the next
+page.
 
 Latency
 ~~~~~~~
@@ -236,17 +240,35 @@ Enable, stop and idle
 ~~~~~~~~~~~~~~~~~~~~~
 
 The engine runs while CONTROL.ENABLE is set and it is not halted. After a
-reset it waits for the first pair of a page. Clearing ENABLE stops the
-engine at a line boundary:
+reset it waits for the first pair of a page. The core acts on a CONTROL
+write from the first rising core_clk edge after the edge that accepts the
+write's address. This edge is called the write's core edge below.
 
-- if no pair of the current line has been transferred, pix_ready falls
-  within 4 cycles and stays low;
+If you set ENABLE while the engine is stopped, pix_ready rises at the
+write's core edge, so the first pair can be transferred at the next edge.
+
+Clearing ENABLE stops the engine at a line boundary:
+
+- if no pair of the current line has been transferred by the write's core
+  edge, and none is transferred at that edge, pix_ready falls there and
+  stays low;
 - otherwise the engine first takes the rest of the line, however long the
-  source stalls. Use a core reset to stop it at once;
-- a page tail that is still due is then flushed, with pix_ready low, so
-  that the old page is finished with its own tables;
+  source stalls, and stops at its turnaround if the write's core edge is
+  not later than that turnaround. Use a core reset to stop it at once;
+- a page tail that is still due at that turnaround is then flushed, with
+  pix_ready low, so that the old page is finished with its own tables.
+  The flush makes position 0 of the first tail line still due at the edge
+  after the turnaround, and the following positions one an edge as in any
+  flush. With the turnaround at edge ``T``, the pulse code of centre pair
+  ``j`` of that line is therefore on pulse_code from edge ``T+j+18``,
+  which is the usual latency of 16 cycles;
+- a flush that the source started is not cut short. If ENABLE is clear
+  when it ends, the engine stops at once if no pair of the next page's
+  line has been transferred, and otherwise at the turnaround of that line;
 - setting ENABLE again resumes at the line and pair where the engine
-  stopped. A next page that has not started is taken from its first pair.
+  stopped. If ENABLE is set again before a flush ends, pix_ready rises at
+  the flush's last turnaround. A next page that has not started is taken
+  from its first pair.
 
 STATUS.IDLE is set when the engine is stopped, any due tail has been
 flushed and the last pulse code has left the output register. It is clear
@@ -340,8 +362,13 @@ as unlisted addresses. A write to THRESHOLD, DEFAULT_CLASS,
 MODULATION_CONTROL or a template while the engine runs takes effect at an
 unspecified pixel: write them while STATUS.IDLE is set.
 
-The counters and FRAMING_ERROR live in the core domain. An event and a
-COUNTER_CLEAR of the same counter in the same cycle leave it at 0.
+The counters and FRAMING_ERROR live in the core domain. An event belongs
+to the edge that transfers its pair: pair 2047 of a line for LINE_COUNT
+(and for PAGE_COUNT on a page's last line), and the offending pair for
+ERROR_COUNT. A COUNTER_CLEAR write removes the events of every pair
+transferred before the edge that accepts its address, and the cleared
+counter counts every event from that edge on, on either phase of
+s_axi_aclk. FRAMING_ERROR is cleared and set with ERROR_COUNT.
 
 Table access
 ~~~~~~~~~~~~
@@ -354,12 +381,15 @@ and CONTROL.ENABLE is clear. A refused access responds SLVERR, returns 0
 and has no effect on any table or on the image. The table operation of an
 accepted access ends at the third rising edge of s_axi_aclk after the
 edge that accepted its address. A core reset asserted before that edge
-makes the access respond SLVERR. A read then returns 0, and a write may or
-may not have taken effect. A core reset asserted at or after that edge,
-while the response waits, finds the operation complete, and the response
-may be OKAY or SLVERR. From the rise of core_rst_n, table accesses are
-refused for at least 3 and at most 8 axi_clk cycles, after which IDLE is
-set if the engine is stopped.
+makes the access respond SLVERR, and a read then returns 0. A core reset
+asserted at or after that edge, while the response waits, finds the
+operation complete, and the response may be OKAY or SLVERR. A write
+reaches the table at the third rising edge of core_clk after the edge that
+accepted its address. A reset of either kind asserted before that core_clk
+edge cancels the write, and one asserted after it leaves the write in
+place, whatever the response. From the rise of core_rst_n, table accesses
+are refused for at least 3 and at most 8 axi_clk cycles, after which IDLE
+is set if the engine is stopped.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

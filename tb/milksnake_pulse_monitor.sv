@@ -12,19 +12,33 @@ module milksnake_pulse_monitor (
   input logic        pix_line_end,
   input logic        pix_page_end,
   input logic        pulse_valid,
-  input logic [23:0] pulse_code
+  input logic [23:0] pulse_code,
+  input logic [13:0] s_axi_awaddr,
+  input logic        s_axi_awvalid,
+  input logic        s_axi_awready,
+  input logic [31:0] s_axi_wdata,
+  input logic [3:0]  s_axi_wstrb,
+  input logic        s_axi_wvalid,
+  input logic        s_axi_wready
 );
   import milksnake_model::*;
   import milksnake_tb_pkg::*;
 
   localparam int Latency = 16;
   localparam int LineCycles = 2050;
-  localparam int StopCycles = 4;
+
+  // The core's state first moves on the third edge after a reset is released, behind its synchronizer
+  localparam int ReleaseEdges = 3;
+
+  typedef enum int {
+    Halted,
+    Stopped,
+    Running
+  } engine_mode;
 
   typedef struct {
     bit [23:0] code;
     longint position_cycle;
-    bit timed;
     int page;
     int line;
     int pair;
@@ -48,13 +62,12 @@ module milksnake_pulse_monitor (
   int flush_line = 0;
   int flush_position = 0;
 
-  // Engine state as the bench knows it
-  bit streaming = 0;
-  bit stop_pending = 0;
-  bit stop_after_flush = 0;
-  bit stopped = 0;
-  bit blocked = 0;
-  longint ready_low_from = -1;
+  // Engine state, followed from the ports alone
+  engine_mode mode = Halted;
+  bit enable_written = 0;
+  int release_edges = 0;
+  bit ready_next = 0;
+  string ready_reason = "reset";
 
   // Figures
   int latency_min = 1 << 30;
@@ -79,8 +92,10 @@ module milksnake_pulse_monitor (
 
   function automatic void arm();
     armed = 1;
-    blocked = 1;
-    ready_low_from = core_cycle + 1;
+    mode = Halted;
+    release_edges = 0;
+    ready_next = 0;
+    ready_reason = "reset";
   endfunction
 
   function automatic void push_page(milksnake_stream_page page);
@@ -127,48 +142,23 @@ module milksnake_pulse_monitor (
     return count;
   endfunction
 
-  // The test cleared ENABLE and saw the write complete
-  function automatic void stop_request();
-    if (flushing)
-      stop_after_flush = 1;
-    else if (current != null && pair > 0 && line_end_step == 0)
-      stop_pending = 1;
-    else
-      stop_now(core_cycle + StopCycles);
+  // An event on one given edge
+  function automatic bit event_at(event_kind kind, longint cycle);
+    return events_after(kind, cycle - 1) != events_after(kind, cycle);
   endfunction
 
-  // The test set ENABLE again, after a stop or the re-enable sequence after a reset
-  function automatic void allow_stream();
-    stopped = 0;
-    blocked = 0;
-    stop_pending = 0;
-    stop_after_flush = 0;
-    ready_low_from = -1;
-    streaming = 0;
+  // The engine stops at a line boundary, with pix_ready low from the next cycle
+  function automatic void stop(string reason);
+    mode = Stopped;
     line_disturbed = 1;
-  endfunction
-
-  // A due tail is flushed at a stop; its timing is the engine's own
-  function automatic void stop_now(longint low_from);
-    stop_pending = 0;
-    stop_after_flush = 0;
-    stopped = 1;
-    streaming = 0;
-    line_disturbed = 1;
-    ready_low_from = low_from;
-    if (tail != null) begin
-      for (int l = (current == null) ? 0 : line; l < 2; l++)
-        for (int p = 0; p < PairCount; p++)
-          expect_pulse(tail, tail.line_count - 2 + l, p, -1);
-      tail = null;
-    end
+    ready_next = 0;
+    ready_reason = reason;
   endfunction
 
   function automatic void expect_pulse(milksnake_stream_page page, int window_line, int window_pair, longint cycle);
     pulse_entry entry;
     entry.code = page.pair_code(window_line, window_pair);
     entry.position_cycle = cycle;
-    entry.timed = (cycle >= 0);
     entry.page = page.id;
     entry.line = window_line;
     entry.pair = window_pair;
@@ -201,10 +191,6 @@ module milksnake_pulse_monitor (
     pair = 0;
     line_end_step = 0;
     flushing = 0;
-    streaming = 0;
-    stop_pending = 0;
-    stop_after_flush = 0;
-    stopped = 0;
     line_disturbed = 1;
   endfunction
 
@@ -220,39 +206,28 @@ module milksnake_pulse_monitor (
       if (entry.code != pulse_code)
         bench_fail($sformatf("page %0d line %0d pair %0d: pulse code %h, model %h", entry.page, entry.line,
                              entry.pair, pulse_code, entry.code));
-      if (entry.timed) begin
-        latency = int'(cycle - entry.position_cycle - 1);
-        if (latency != Latency)
-          bench_fail($sformatf("page %0d line %0d pair %0d: latency %0d cycles, specified %0d", entry.page,
-                               entry.line, entry.pair, latency, Latency));
-        if (latency < latency_min)
-          latency_min = latency;
-        if (latency > latency_max)
-          latency_max = latency;
-      end
+      latency = int'(cycle - entry.position_cycle - 1);
+      if (latency != Latency)
+        bench_fail($sformatf("page %0d line %0d pair %0d: latency %0d cycles, specified %0d", entry.page,
+                             entry.line, entry.pair, latency, Latency));
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
       pulses_seen++;
     end else begin
       if (pulse_code != 0)
         bench_fail($sformatf("pulse_code %h while pulse_valid is low", pulse_code));
-      if (!in_reset && expected.size() > 0 && expected[0].timed && cycle > expected[0].position_cycle + Latency)
+      if (!in_reset && expected.size() > 0 && cycle > expected[0].position_cycle + Latency)
         bench_fail($sformatf("page %0d line %0d pair %0d: no pulse code %0d cycles after its position",
                              expected[0].page, expected[0].line, expected[0].pair, Latency));
     end
   endfunction
 
-  function automatic void check_ready(longint cycle);
-    bit low = line_end_step != 0 || flushing || (ready_low_from >= 0 && cycle >= ready_low_from);
-    string reason = "stopped";
-    if (line_end_step == 1)
-      reason = "padding";
-    else if (line_end_step == 2)
-      reason = "turnaround";
-    else if (flushing)
-      reason = "flush";
-    if (low && pix_ready)
-      bench_fail({"pix_ready high in a cycle where it must be low: ", reason});
-    if (streaming && !low && !pix_ready)
-      bench_fail("pix_ready low while the engine streams");
+  // pix_ready is a register, so the bench knows its value one edge ahead
+  function automatic void check_ready();
+    if (pix_ready != ready_next)
+      bench_fail($sformatf("pix_ready %0d in a cycle where it must be %0d: %s", pix_ready, ready_next, ready_reason));
   endfunction
 
   function automatic void line_start(longint cycle);
@@ -272,7 +247,7 @@ module milksnake_pulse_monitor (
   function automatic void take_pair(longint cycle);
     bit last = (pair == PairCount - 1);
     bit [1:0] flags;
-    if (blocked || stopped)
+    if (mode != Running)
       bench_fail("a pair was transferred while the engine is stopped, halted or in reset");
     if (current == null) begin
       if (pages.size() == 0)
@@ -302,7 +277,6 @@ module milksnake_pulse_monitor (
       line_start(cycle);
     window_at(pair, cycle);
     pair++;
-    streaming = 1;
     if (last) begin
       line_end_step = 1;
       lines_done++;
@@ -328,23 +302,39 @@ module milksnake_pulse_monitor (
     end else
       line++;
     pair = 0;
-    if (stop_pending)
-      stop_now(cycle + 1);
+  endfunction
+
+  // At the turnaround the engine goes on, or stops and flushes a tail that is due
+  function automatic void turnaround(longint cycle, bit enable);
+    line_end_step = 0;
+    if (enable) begin
+      ready_next = 1;
+      ready_reason = "next line";
+    end else if (tail != null) begin
+      flushing = 1;
+      flush_line = (current == null) ? 0 : line;
+      flush_position = 0;
+      line_disturbed = 1;
+      ready_reason = "flush after a stop";
+      $display("monitor: engine stops, page %0d tail flushed from line %0d at cycle %0d", tail.id, flush_line + 1,
+               cycle + 1);
+    end else
+      stop("stopped at the turnaround");
   endfunction
 
   function automatic void start_flush(longint cycle);
     flushing = 1;
     flush_line = (current == null) ? 0 : line;
     flush_position = (current == null) ? 0 : pair;
-    streaming = 0;
     line_disturbed = 1;
+    ready_reason = "flush";
     $display("monitor: page %0d tail flushed from line %0d position %0d at cycle %0d", tail.id, flush_line + 1,
              flush_position, cycle);
-    flush_step(cycle);
+    flush_step(cycle, 1);
   endfunction
 
   // One flush position a cycle, padding and turnaround in their places
-  function automatic void flush_step(longint cycle);
+  function automatic void flush_step(longint cycle, bit enable);
     if (flush_position <= PairCount) begin
       if (flush_position > 0)
         expect_pulse(tail, tail.line_count - 2 + flush_line, flush_position - 1, cycle);
@@ -355,39 +345,87 @@ module milksnake_pulse_monitor (
     end else begin
       flushing = 0;
       tail = null;
-      if (stop_after_flush)
-        stop_now(cycle + 1);
+
+      // Resume a line that was started, else resume or stop as ENABLE says
+      if (enable || pair > 0) begin
+        ready_next = 1;
+        ready_reason = "flush complete";
+      end else
+        stop("stopped after the flush");
+    end
+  endfunction
+
+  // One edge of the stream in a running engine
+  function automatic void stream_step(longint cycle, bit transfer, bit enable);
+    if (line_end_step == 1) begin
+      padding(cycle);
+      ready_reason = "turnaround";
+    end else if (line_end_step == 2)
+      turnaround(cycle, enable);
+    else if (flushing)
+      flush_step(cycle, enable);
+    else if (transfer) begin
+      take_pair(cycle);
+      ready_next = (line_end_step == 0);
+      ready_reason = ready_next ? "streaming" : "padding";
+    end else if (tail != null && (current == null || line < 2))
+      start_flush(cycle);
+    else if (pair == 0 && !enable)
+      stop("stopped at the start of a line");
+    else begin
+      ready_next = 1;
+      ready_reason = "streaming";
     end
   endfunction
 
   function automatic void step(longint cycle);
     bit in_reset = !core_rst_n || !s_axi_aresetn;
     bit transfer = pix_valid && pix_ready;
+    bit enable = enable_written;
+
+    // Follow CONTROL.ENABLE; the core sees a write from the edge after the one that accepts it
+    if (!s_axi_aresetn)
+      enable_written = 0;
+    else if (axi_edge_next && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready
+             && s_axi_awaddr[13:2] == 0 && s_axi_wstrb[0])
+      enable_written = s_axi_wdata[0];
 
     check_output(cycle, in_reset);
     if (in_reset) begin
       if (pix_ready)
         bench_fail("pix_ready high during a reset");
       clear_stream();
-      blocked = 1;
-      ready_low_from = cycle;
+      mode = Halted;
+      release_edges = 0;
+      ready_next = 0;
+      ready_reason = "reset";
       return;
     end
 
     if (!pix_valid)
       source_gap = 1;
-    check_ready(cycle);
+    check_ready();
+    ready_next = 0;
+    if (release_edges < ReleaseEdges)
+      release_edges++;
 
-    if (line_end_step == 1)
-      padding(cycle);
-    else if (line_end_step == 2)
-      line_end_step = 0;
-    else if (flushing)
-      flush_step(cycle);
-    else if (transfer)
-      take_pair(cycle);
-    else if (pix_ready && tail != null && (current == null || line < 2))
-      start_flush(cycle);
+    case (mode)
+      Halted: begin
+        ready_reason = "halted";
+        if (release_edges == ReleaseEdges && !enable) begin
+          mode = Stopped;
+          ready_reason = "stopped";
+        end
+      end
+      Stopped:
+        if (enable) begin
+          mode = Running;
+          ready_next = 1;
+          ready_reason = "ENABLE set";
+        end
+      default:
+        stream_step(cycle, transfer, enable);
+    endcase
   endfunction
 
   always @(posedge core_clk)

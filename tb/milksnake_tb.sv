@@ -104,7 +104,14 @@ module milksnake_tb;
     .pix_line_end  (pix_line_end),
     .pix_page_end  (pix_page_end),
     .pulse_valid   (pulse_valid),
-    .pulse_code    (pulse_code)
+    .pulse_code    (pulse_code),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready)
   );
 
   milksnake_axi_master u_axi (

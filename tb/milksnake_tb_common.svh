@@ -71,14 +71,35 @@
     bench_fail({"STATUS.IDLE never set ", where});
   endtask
 
+  // Write so that the address is accepted on a chosen axi_clk edge
+  // The master offers the write half a cycle after the axi_clk edge four core edges earlier, and the
+  // slave raises AWREADY on the next axi_clk edge.
+  task automatic axi_write_at(bit [13:0] address, bit [31:0] data, longint accept_cycle);
+    while (core_cycle < accept_cycle - 4)
+      @(posedge core_clk);
+    if (core_cycle != accept_cycle - 4 || !s_axi_aclk)
+      bench_fail($sformatf("write to %h planned for cycle %0d, which is not an axi_clk edge ahead", address,
+                           accept_cycle));
+    @(negedge core_clk);
+    u_axi.immediate = 1;
+    axi_write(address, data);
+    if (u_axi.write_accept_cycle != accept_cycle)
+      bench_fail($sformatf("write to %h accepted at cycle %0d, planned for %0d", address, u_axi.write_accept_cycle,
+                           accept_cycle));
+  endtask
+
+  // First axi_clk edge at or after a core edge, judged between edges
+  function automatic longint axi_edge_from(longint cycle);
+    bit now_axi = s_axi_aclk;
+    return ((cycle - core_cycle) % 2 == 0) == now_axi ? cycle : cycle + 1;
+  endfunction
+
   task automatic engine_start();
-    u_monitor.allow_stream();
     axi_write(ControlAddress, 1);
   endtask
 
   task automatic engine_stop(string where);
     axi_write(ControlAddress, 0);
-    u_monitor.stop_request();
     wait_idle(where);
   endtask
 

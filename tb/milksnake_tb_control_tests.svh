@@ -6,10 +6,28 @@
     return CurveBase + 14'(4 * random.range(0, 512 * screens - 1));
   endfunction
 
+  // Clear ENABLE with its core edge on a line's turnaround, or on the edge after it
+  task automatic stop_at_turnaround(milksnake_stream_page page, int line, output bit on_turnaround);
+    longint turnaround;
+    longint accepted;
+    wait_position(page, line, 1900);
+    turnaround = core_cycle + PairCount - u_monitor.pair + 2;
+    accepted = axi_edge_from(turnaround - 1);
+    on_turnaround = (accepted == turnaround - 1);
+    axi_write_at(ControlAddress, 0, accepted);
+    $display("tables: ENABLE cleared with its core edge %s the turnaround of line %0d at cycle %0d",
+             on_turnaround ? "on" : "one edge after", line, turnaround);
+    wait_idle($sformatf("after ENABLE cleared at the turnaround of line %0d", line));
+  endtask
+
   // Table access refused while streaming, tables changed between pages
   task automatic test_tables();
     milksnake_stream_page first;
     milksnake_stream_page second;
+    milksnake_stream_page pages [4];
+    milksnake_stream_page paused;
+    milksnake_stream_page follow;
+    bit on_turnaround [2];
     bit [31:0] data;
     bit [13:0] address;
 
@@ -38,7 +56,6 @@
     wait_position(first, 2, 400);
     $display("tables: ENABLE cleared in the last line of page %0d", first.id);
     axi_write(ControlAddress, 0);
-    u_monitor.stop_request();
     axi_write(random_table_address(1), random.next(), 4'hF, ExpectError);
     axi_read(random_table_address(1), data, ExpectError);
     wait_idle("after ENABLE cleared in the last line");
@@ -69,26 +86,99 @@
     engine_stop("after the second page");
     for (int i = 0; i < 16; i++)
       check_register(random_table_address(1));
+
+    // ENABLE cleared in the first line of a page that follows back to back. The engine stops at the
+    // line's turnaround and flushes the old page's last tail line, and ENABLE is set again in the flush.
+    foreach (pages[i])
+      pages[i] = scene_page(2, 1, 1);
+    $display("tables: ENABLE cleared in line 0 of page %0d, set again in the flush", pages[1].id);
+    engine_start();
+    send(pages[0]);
+    send(pages[1]);
+    wait_position(pages[1], 0, 1000);
+    axi_write(ControlAddress, 0);
+    while (!u_monitor.flushing)
+      @(negedge core_clk);
+    repeat (1000)
+      @(negedge core_clk);
+    engine_start();
+    wait_settled("tables, flush after a stop");
+
+    // ENABLE cleared in a flush that the source started with a pause in the middle of a tail line.
+    // The engine takes the rest of that line after the flush and stops at its turnaround.
+    pages[3].pause_line = 0;
+    pages[3].pause_pair = 500;
+    pages[3].pause_cycles = 3000;
+    $display("tables: ENABLE cleared in a flush from line 0 pair 500 of page %0d", pages[3].id);
+    send(pages[2]);
+    send(pages[3]);
+    wait_position(pages[3], 0, 500);
+    while (!u_monitor.flushing)
+      @(negedge core_clk);
+    axi_write(ControlAddress, 0);
+    wait_position(pages[3], 1, 0);
+    wait_idle("after the rest of the line");
+    engine_start();
+    wait_settled("tables, stop after a flush");
+
+    // A page that waits at the source starts on the second core edge after ENABLE is accepted, so its
+    // line ends fall on the edge before an axi_clk edge. A one-cycle pause moves the end of line 1 to
+    // the other phase: ENABLE cleared there acts on the edge after the turnaround, and the engine takes
+    // line 2 and stops at its turnaround. ENABLE cleared at the last line acts on the turnaround, which
+    // stops the engine there with the next page waiting and flushes the tail.
+    paused = scene_page(4, 1, 1);
+    paused.pause_line = 1;
+    paused.pause_pair = 1000;
+    paused.pause_cycles = 1;
+    follow = scene_page(2, 1, 1);
+    engine_stop("before the stops at turnarounds");
+    send(paused);
+    send(follow);
+    engine_start();
+    stop_at_turnaround(paused, 1, on_turnaround[0]);
+    engine_start();
+    stop_at_turnaround(paused, 3, on_turnaround[1]);
+    if (on_turnaround[0] || !on_turnaround[1])
+      bench_fail("ENABLE cleared on the wrong side of a turnaround");
+    engine_start();
+    wait_settled("tables, stops at turnarounds");
+    engine_stop("after the last page");
   endtask
 
-  // Counters before and after a clear that falls among events
-  task automatic check_counter_window(bit [13:0] address, event_kind kind, longint from, longint to);
+  // A counter counts exactly the events of pairs transferred from the edge that accepted its clear
+  task automatic check_counter_after_clear(bit [13:0] address, event_kind kind, longint accepted);
     bit [31:0] data;
-    int high = u_monitor.events_after(kind, from - 4);
-    int low = u_monitor.events_after(kind, to + 4);
+    int expected = u_monitor.events_after(kind, accepted - 1);
     axi_read(address, data);
-    if (int'(data) < low || int'(data) > high)
-      bench_fail($sformatf("counter at %h reads %0d after a clear, bench allows %0d to %0d", address, data, low, high));
+    if (data != 32'(expected))
+      bench_fail($sformatf("counter at %h reads %0d after a clear accepted at cycle %0d, bench counted %0d", address,
+                           data, accepted, expected));
+  endtask
+
+  // Clear LINE_COUNT and PAGE_COUNT on a line end's edge, or on the edge after it
+  task automatic clear_at_line_end(milksnake_stream_page page, int line, output longint accepted,
+                                   output bit on_the_edge);
+    longint line_end;
+    wait_position(page, line, 1900);
+    line_end = core_cycle + PairCount - u_monitor.pair;
+    accepted = axi_edge_from(line_end);
+    on_the_edge = (accepted == line_end);
+    axi_write_at(CounterClearAddress, 3'b011, accepted);
+    if (!u_monitor.event_at(LineEvent, line_end))
+      bench_fail($sformatf("line %0d of page %0d did not end at cycle %0d", line, page.id, line_end));
+    check_counter_after_clear(LineCountAddress, LineEvent, accepted);
+    check_counter_after_clear(PageCountAddress, PageEvent, accepted);
+    $display("counters: clear accepted %s the end of line %0d of page %0d at cycle %0d",
+             on_the_edge ? "on the edge of" : "one edge after", line, page.id, line_end);
   endtask
 
   task automatic test_counters();
     milksnake_stream_page first;
     milksnake_stream_page second;
     milksnake_stream_page third;
-    longint error_from;
-    longint error_to;
-    longint line_from;
-    longint line_to;
+    longint error_accepted;
+    longint line_accepted [2];
+    bit on_the_edge [2];
     bit idle;
     bit halted;
     bit framing;
@@ -98,7 +188,7 @@
     load_curve(0, 0);
     first = scene_page(3, 1, 0);
     second = scene_page(2, 1, 0);
-    third = scene_page(2, 1, 0);
+    third = scene_page(3, 1, 0);
 
     // Framing errors of every kind, one pair breaking two rules, and bursts
     first.flag_override[5] = 2'b01;
@@ -120,37 +210,45 @@
     // Each clear bit alone
     $display("counters: COUNTER_CLEAR one bit at a time");
     axi_write(CounterClearAddress, 1);
-    check_counters(core_cycle, -1, -1);
+    check_counters(u_axi.write_accept_cycle - 1, -1, -1);
     axi_write(CounterClearAddress, 2);
-    check_counters(core_cycle, core_cycle, -1);
+    check_counters(u_axi.write_accept_cycle - 1, u_axi.write_accept_cycle - 1, -1);
     axi_write(CounterClearAddress, 4);
-    check_counters(core_cycle, core_cycle, core_cycle);
+    check_counters(u_axi.write_accept_cycle - 1, u_axi.write_accept_cycle - 1, u_axi.write_accept_cycle - 1);
     check_register(CounterClearAddress);
     read_status(idle, halted, framing);
     if (framing)
       bench_fail("STATUS.FRAMING_ERROR still set after its clear");
 
-    // Clears among a burst of errors and at a line end
+    // A clear in a burst of errors, one on every edge, so that the errors on the edges either side of
+    // its acceptance fall on both sides of the clear
     $display("counters: clears among events");
     send(second);
     send(third);
     wait_position(second, 1, 1100);
-    axi_write(CounterClearAddress, 4);
-    error_from = u_axi.write_accept_cycle;
-    error_to = u_axi.write_response_cycle;
-    wait_position(third, 0, 2044);
-    axi_write(CounterClearAddress, 3);
-    line_from = u_axi.write_accept_cycle;
-    line_to = u_axi.write_response_cycle;
-    wait_settled("counters, second and third pages");
     u_source.stall_percent = 0;
+    error_accepted = axi_edge_from(core_cycle + 8);
+    axi_write_at(CounterClearAddress, 3'b100, error_accepted);
+    if (!u_monitor.event_at(ErrorEvent, error_accepted - 1) || !u_monitor.event_at(ErrorEvent, error_accepted))
+      bench_fail($sformatf("no framing errors on the edges either side of cycle %0d", error_accepted));
 
-    check_counter_window(ErrorCountAddress, ErrorEvent, error_from, error_to);
-    check_counter_window(LineCountAddress, LineEvent, line_from, line_to);
-    check_counter_window(PageCountAddress, PageEvent, line_from, line_to);
+    // Clears on the edge of a line end and on the edge after another. The source pauses for the
+    // padding, the turnaround and one more cycle before the last line, which is outside the tail, so
+    // that the two line ends fall on opposite phases of axi_clk.
+    third.pause_line = 2;
+    third.pause_pair = 0;
+    third.pause_cycles = 3;
+    clear_at_line_end(third, 1, line_accepted[0], on_the_edge[0]);
+    clear_at_line_end(third, 2, line_accepted[1], on_the_edge[1]);
+    if (on_the_edge[0] == on_the_edge[1])
+      bench_fail("both line-end clears fell on the same side of their line ends");
+    wait_settled("counters, second and third pages");
+
+    check_counter_after_clear(ErrorCountAddress, ErrorEvent, error_accepted);
+    check_counter_after_clear(LineCountAddress, LineEvent, line_accepted[1]);
+    check_counter_after_clear(PageCountAddress, PageEvent, line_accepted[1]);
     read_status(idle, halted, framing);
-    if ((u_monitor.events_after(ErrorEvent, error_to + 4) > 0 && !framing)
-        || (u_monitor.events_after(ErrorEvent, error_from - 4) == 0 && framing))
+    if (framing != (u_monitor.events_after(ErrorEvent, error_accepted - 1) > 0))
       bench_fail("STATUS.FRAMING_ERROR does not follow the errors after its clear");
 
     // Both phases of axi_clk

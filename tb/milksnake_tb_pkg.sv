@@ -42,7 +42,6 @@ package milksnake_tb_pkg;
   bit engine_enable = 0;
   int page_serial = 0;
   milksnake_settings mirror;
-  bit table_uncertain [int];
 
   // Report the first failure and stop
   function automatic void bench_fail(string reason);
@@ -205,8 +204,6 @@ package milksnake_tb_pkg;
         i = int'((word - CurveBase) >> 2);
         mirror.curve[i >> 9][(i >> 4) & 31][i & 15] = value[15:0];
       end
-      if (strobe[1:0] == 2'b11)
-        table_uncertain.delete(int'(word));
       return;
     end
 

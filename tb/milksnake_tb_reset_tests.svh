@@ -20,15 +20,27 @@
     check_counters(-1, -1, -1);
   endtask
 
-  // Rewrite table words that a reset left unknown
-  task automatic rewrite_uncertain();
-    int words [$];
-    foreach (table_uncertain[word])
-      words.push_back(word);
-    foreach (words[i]) begin
-      axi_write(14'(words[i]), random.next());
-      check_register(14'(words[i]));
-    end
+  // New data for a table word, different from what the word holds
+  function automatic bit [31:0] changed_word(bit [13:0] address);
+    bit dynamic;
+    bit [31:0] value = random.next();
+    if (value[15:0] == 16'(predicted_read(address, dynamic)))
+      value[0] = !value[0];
+    return value;
+  endfunction
+
+  // A table write lands on the third core edge after its acceptance, unless a reset was asserted before
+  task automatic check_table_write(bit [13:0] address, bit [31:0] value, longint accepted, longint asserted);
+    bit [31:0] data;
+    bit dynamic;
+    bit landed = (asserted >= accepted + 3);
+    bit [15:0] expected = landed ? value[15:0] : 16'(predicted_read(address, dynamic));
+    axi_read(address, data);
+    if (data != {16'b0, expected})
+      bench_fail($sformatf("table word %h reads %h with a reset %0d cycles after the write's acceptance, expected the %s data %h",
+                           address, data, asserted - accepted, landed ? "new" : "old", expected));
+    if (landed)
+      apply_write(address, value, 4'hF);
   endtask
 
   task automatic wait_halted(bit expected);
@@ -64,6 +76,7 @@
     bit [1:0] response;
     bit completed;
     bit responded;
+    longint accepted;
     longint asserted;
 
     start_run();
@@ -112,7 +125,7 @@
     $display("core_reset: core reset in a table write and in a table read");
     for (int i = 0; i < 2; i++) begin
       address = random_table_address(1);
-      value = random.next();
+      value = changed_word(address);
       fork
         if (i == 0)
           u_axi.write(address, value, 4'hF, response, completed);
@@ -125,6 +138,7 @@
           assert_resets(1, 0);
         end
       join
+      accepted = u_axi.write_accept_cycle;
       if (!completed)
         bench_fail("a core reset alone dropped an AXI table access");
       if (!responded && ((i == 0) ? u_axi.write_response_cycle : u_axi.read_response_cycle) > asserted
@@ -132,10 +146,6 @@
         bench_fail($sformatf("table access at %h overlapped by a core reset responded %0d", address, response));
       if (i == 1 && response == ResponseError && data != 0)
         bench_fail("refused table read returned data");
-      if (i == 0 && response == ResponseOkay)
-        apply_write(address, value, 4'hF);
-      else if (i == 0)
-        table_uncertain[int'(address)] = 1;
 
       while (core_cycle < asserted + 8)
         @(posedge core_clk);
@@ -147,7 +157,8 @@
       axi_write(random_table_address(1), random.next(), 4'hF, ExpectError);
       wait_idle("after a core reset in a table access");
       wait_halted(0);
-      rewrite_uncertain();
+      if (i == 0)
+        check_table_write(address, value, accepted, asserted);
     end
 
     $display("core_reset: a new page with the tables and registers kept");
@@ -166,6 +177,9 @@
     bit [1:0] response;
     bit completed;
     bit [31:0] data;
+    bit [31:0] value;
+    longint accepted;
+    longint asserted;
 
     start_run();
     load_exposure(0);
@@ -194,11 +208,12 @@
       if (step == 2)
         u_axi.split_cycles = 30;
       address = (step == 4) ? random_table_address(1) : ThresholdAddress;
+      value = (step == 4) ? changed_word(address) : random.next();
       fork
         if (step == 3)
           u_axi.read(address, data, response, completed);
         else
-          u_axi.write(address, random.next(), 4'hF, response, completed);
+          u_axi.write(address, value, 4'hF, response, completed);
         begin
           if (step == 2)
             repeat (4)
@@ -206,13 +221,13 @@
           else
             wait_accept((step == 0 || step == 3) ? 8 : 0, 0.0);
           #(period_ns * (phase ? 1.5 : 0.5));
+          asserted = core_cycle;
           assert_resets(0, 1);
         end
       join
+      accepted = u_axi.write_accept_cycle;
       if (completed)
         bench_fail("an AXI transfer in flight completed through the AXI reset");
-      if (step == 4)
-        table_uncertain[int'(address)] = 1;
 
       repeat (6)
         @(posedge s_axi_aclk);
@@ -239,7 +254,8 @@
       check_reset_values();
       wait_idle("after the AXI reset");
       wait_halted(0);
-      rewrite_uncertain();
+      if (step == 4)
+        check_table_write(address, value, accepted, asserted);
     end
 
     $display("axi_reset: a page with the tables kept");
@@ -276,7 +292,7 @@
         bit core = (kind != 1);
         bit axi = (kind != 0);
         address = random_table_address(1);
-        value = random.next();
+        value = changed_word(address);
         fork
           u_axi.write(address, value, 4'hF, response, completed);
           begin
@@ -302,13 +318,9 @@
                                  offset));
         end else if (completed && u_axi.write_response_cycle > asserted)
           bench_fail("a table write completed through the AXI reset");
-        if (completed && response == ResponseOkay)
-          apply_write(address, value, 4'hF);
-        else
-          table_uncertain[int'(address)] = 1;
 
         wait_idle($sformatf("after reset kind %0d at offset %0d", kind, offset));
-        rewrite_uncertain();
+        check_table_write(address, value, u_axi.write_accept_cycle, asserted);
       end
 
     $display("reset_length: a page after the resets");
