@@ -615,3 +615,13 @@ of its lines and 98.9% of its branches. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and is named in
 the commit that makes it. Revision B changes the RTL only through
 ``eco/revision_b.patch``, applied to a copy.
+
+Netlist freeze
+--------------
+
+Revision A's netlist and routed database are frozen at commit df9e3cd, at
+which ``make signoff`` from a clean checkout gave SIGNOFF PASS on both
+revisions (``runs/signoff_7.rst``). ``make gds`` rebuilds that database
+byte for byte from the committed files, and it is the start of revision
+B's ECO. A later change to the flow, the constraints or the RTL of
+revision A reopens both revisions.

@@ -189,6 +189,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0
      - 0 and 0
      - 540,980 and 542,244
+   * - `signoff-7 and release-2 <signoff_7.rst>`_
+     - clean rebuild and release runs of both revisions at df9e3cd, release 1.0
+     - 1.068 and 0.235
+     - 0
+     - 0.076 and 0.054
+     - 0
+     - 0 and 0
+     - 540,980 and 542,244
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

@@ -10,7 +10,7 @@ Patch
 -----
 
 Both netlists are simulated on 65,536 random patterns, with registers, macro pins and ports as the
-shared points. 32 of 11,459 endpoints differ: the modulator's ``code_q[0..9,12..23]``,
+common points. 32 of 11,459 endpoints differ: the modulator's ``code_q[0..9,12..23]``,
 ``residual_q[0..5]`` and ``joins_q``, the AXI read data bit 1 (MODULATION_CONTROL's read path), and the
 new clamp register. The patch was measured three ways:
 

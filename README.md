@@ -18,7 +18,9 @@ revision A's routed layout (`doc/plan.rst`, Revision B).
 ## Targets and results
 
 Figures come from the whole sign-off runs signoff-4 (revision A) and
-signoff-5 (revision B), on the layouts built by commit @COMMIT@. Slack is
+signoff-5 (revision B), recorded in `runs/signoff.csv`, on the layouts that
+commit ffd1896 and the release commit df9e3cd rebuild byte for byte
+(signoff-6, signoff-7). Slack is
 sign-off's, with its own extraction, 5% OCV and 250 ps of setup
 uncertainty, at the slow corner (1.08 V, 125 C) for setup and the fast
 corner for hold.
@@ -44,11 +46,56 @@ corner for hold.
 | power, workload | recorded | 24.1 mW | 24.1 mW | signoff-4, signoff-5 |
 | DRC, LVS, antennas, router | clean | clean | clean | signoff-4, signoff-5 |
 | line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | signoff-4, signoff-5 |
-| mutants caught | >= 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff-4, signoff-5 |
+| mutants caught | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | release-2 |
 
 ## Status
 
-@STATUS@
+Release 1.0 is commit df9e3cd. From a clean checkout of it, beside the
+locked limits, `make signoff` rebuilt both revisions and gave SIGNOFF PASS
+on each, with all 22 own checks passing and each bad case failing
+(signoff-7, `runs/signoff_7.rst`). `signoff run --release` passed on both
+configurations (release-2), and `make handoff` wrote both sets of views.
+Revision A's netlist and routed database are frozen at that commit
+(`doc/plan.rst`, Netlist freeze). The commits after it change only
+documents and run records.
+
+Closed:
+
+- revision A: specification, reference model, RTL (frozen at 209d123),
+  testbench with exact interface timings, flow to GDS, hand-off views;
+- the closure items: full-width TopMetal1 straps (no supply shape under
+  1.9 um, checked in the GDS and the abstract), no global-routing edge
+  over the reduced capacity, a 0.2 ns clock-path slew limit met and
+  measured at every tree pin, every SRAM read-data net under 64 fF, the
+  outline goal in the lock;
+- revision B: the patch, its own testbench, the ECO stage on revision A's
+  routed database (215 cells added or moved), the proof of the ECO netlist
+  against the patched RTL, its sign-off with the frozen table and its own
+  goals, and its views.
+
+Open and weak points:
+
+- Mutant survivors, each with no design change: `access_write` in the AXI
+  slave is never reset (it is always written before it is read), in both
+  revisions; on revision B also `join_edge_zero_q` without reset, which
+  reloads every cycle and is read only on valid pixels. Revision A's run
+  proved that one changes no output, and revision B's proof of it ends in
+  some runs only (release-1 yes, release-2 no). The phase toggle held
+  constant is now caught by `test=reset_length`, through a table write cut
+  by a reset; commit df9e3cd's message wrongly credits a counter test.
+- The ECO leaves the modulator loop 0.235 ns of setup slack at sign-off,
+  against 2.1 ns in revision A and 1.49 ns in a full re-synthesis trial.
+  Pixel 1's copied cone and the new cells' places cost the difference.
+- The ECO used one spare cell (the clamp flop). The spare gates lay too far
+  from the loop, spread by global placement, so the patch gates are new.
+- The static IR drop (0.099%) assumes both rails fed over the whole length
+  of every TopMetal1 strap. The integration notes give the TopMetal2 strap
+  pitch (100 um) that the grid assumes, but no run fed the grid at those
+  points alone.
+- The own clock tree check extracts once at nominal RC for every corner,
+  where sign-off scales it by 1.12 and 0.88.
+- `tests/cases/bench_timing_shifts.sh` (each interface timing moved by one
+  cycle in a copy of the RTL) is run by hand, not by make.
 
 ## Using it
 
