@@ -17,6 +17,6 @@ Both runs noted that the kit's extra DRC rules were not run, since the design ha
 the deck's main rules passed (drc, 3 of 3 items). Nothing is on a pending list, and no check was
 waived. The two mutant survivors of each revision are the ones listed in the README.
 
-``make handoff`` wrote 12 views for each revision (GDS, LEF abstract, netlist, Liberty and SPEF for
+``make handoff`` wrote 11 views for each revision (GDS, LEF abstract, netlist, Liberty and SPEF for
 the slow, typical and fast corners, SDC for the func and shift modes) to ``build/handoff/revision_a``
 and ``build/handoff/revision_b``.
