@@ -47,7 +47,12 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # design
 read_rtl -top milksnake {*}$sources
 link_design milksnake
-read_sdc -read_dir /opt/signoff constraints/milksnake.sdc
+# A speed grade names its own constraints in FLOW_SDC.
+set constraints constraints/milksnake.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set constraints $::env(FLOW_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # instantiated clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
