@@ -18,6 +18,18 @@ FINAL_NETLIST = $(VIEWS)/12_final.v
 CHECKS = $(BUILD)/checks
 HANDOFF_ROOT = build/handoff
 HANDOFF ?= $(HANDOFF_ROOT)/revision_a
+CONFIG ?= signoff/milksnake.toml
+LAYOUT_PICTURE ?= runs/milksnake_layout.png
+
+# A speed grade builds in a folder of its own, with settings that follow flow/settings.tcl and override
+# it, and with constraints that read constraints/milksnake.sdc at its own period.
+GRADE_SETTINGS ?=
+GRADE_SDC ?=
+FLOW_SDC = $(or $(GRADE_SDC),constraints/milksnake.sdc)
+SDC_FILES = constraints/milksnake.sdc $(GRADE_SDC)
+ifneq ($(GRADE_SETTINGS),)
+export GRADE_SETTINGS
+endif
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
@@ -54,13 +66,14 @@ PLACE_SECTIONS = design and kit|floorplan|macros|pins|power grid|scan|global pla
 ROUTE_SECTIONS = clock tree|global routing|detailed routing
 SECTIONS = $(PLACE_SECTIONS)|$(ROUTE_SECTIONS)
 # Compare the header's text after "# ", because awk variants differ in how they read an escaped "#" in a string.
-section = $(shell awk '/^\# ($(SECTIONS))$$/ { inside = (substr($$0, 3) == "$(1)") } inside' flow/settings.tcl | sha256sum | cut -c1-32)
+section = $(shell awk '/^\# ($(SECTIONS))$$/ { inside = (substr($$0, 3) == "$(1)") } inside' flow/settings.tcl $(GRADE_SETTINGS) \
+    | sha256sum | cut -c1-32)
 chain = $(shell echo '$(1)' | sha256sum | cut -c1-32)
 define stamp
 $(shell mkdir -p $(KEYS); [ "$$(cat $(KEYS)/$(1) 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(KEYS)/$(1))$(KEYS)/$(1)
 endef
 
-SYNTH_KEY := $(call hash,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/milksnake.sdc)
+SYNTH_KEY := $(call hash,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY) $(call hash,flow/common.tcl flow/floorplan.tcl) \
     $(call section,design and kit) $(call section,floorplan))
 SCAN_SWAP_KEY := $(call chain,$(FLOORPLAN_KEY) $(call hash,flow/scan_swap.tcl))
@@ -70,7 +83,7 @@ PDN_KEY := $(call chain,$(PINS_KEY) $(call hash,flow/pdn.tcl) $(call section,pow
 GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl) \
     $(call section,scan) $(call section,global placement))
 PLACE_KEY := $(call chain,$(GLOBAL_KEY) $(call hash,flow/place.tcl) $(call section,detailed placement and repair))
-CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl constraints/milksnake.sdc tools/layout_hooks.tcl) \
+CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl flow/macro_clock.tcl $(SDC_FILES) tools/layout_hooks.tcl) \
     $(call section,clock tree))
 GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl) $(call section,global routing))
 ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
@@ -88,7 +101,7 @@ $(NETLIST): $(call stamp,synth,$(SYNTH_KEY))
 	@mkdir -p $(SYNTH)
 	@echo "synthesis: $(words $(RTL_FILES)) files"
 	@start=$$(date +%s); \
-	$(SYNTHESIS) $(SYNTH) $(NUM_THREADS) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; exit 1; }; \
+	FLOW_SDC=$(FLOW_SDC) $(SYNTHESIS) $(SYNTH) $(NUM_THREADS) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; exit 1; }; \
 	cat $(SYNTH)/summary.rpt; \
 	echo "synthesis took $$(( $$(date +%s) - start )) s"
 
@@ -197,7 +210,7 @@ clock-tree-check: $(VIEWS)/12_final.odb
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
-	    MODE=$$mode CORNER=$$corner FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
+	    MODE=$$mode MODE_SDC=constraints/$${mode}$(MODE_SDC_SUFFIX).sdc CORNER=$$corner FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
 	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_check.tcl \
 	        > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL)|sinks|slew|load' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
@@ -274,7 +287,7 @@ gds-check-bad: $(VIEW_GDS) $(ABSTRACT)
 
 # layout picture of the routed design
 layout-picture: $(FLOW)/12_final.odb
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=runs/milksnake_layout.png ROUTES=1 \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
 # Rebuild both revisions from the sources, run each whole sign-off and then the project's own checks.
@@ -311,7 +324,7 @@ equivalence: $(FLOW)/7_place.odb
 
 # constraints and taps on the placed design
 early: $(FLOW)/7_place.odb
-	signoff run signoff/milksnake.toml -j $(NUM_THREADS) --early $(FLOW)/7_place.def --out $(EARLY)
+	signoff run $(CONFIG) -j $(NUM_THREADS) --early $(FLOW)/7_place.def --out $(EARLY)
 
 # floorplan and scan targets
 check-floorplan: $(FLOW)/7_place.odb
@@ -361,6 +374,12 @@ bench:
 eco-bench: $(REVISION_B)/design.json
 	signoff run signoff/milksnake_eco.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(REVISION_B_BUILD)/bench
+
+# Move each interface timing by one core cycle in a copy of the RTL and see the testbench fail. It takes
+# about as long as a sign-off run, so it stays out of continuous integration.
+.PHONY: bench-timing-shifts
+bench-timing-shifts:
+	OUT=$(BUILD)/cases/bench_timing THREADS=$(NUM_THREADS) sh tests/cases/bench_timing_shifts.sh
 
 # Run every step of continuous integration, go on past a failure, and close with the count.
 CI_STEPS = bench eco-bench place equivalence early check-floorplan check-floorplan-bad eco-equivalence \
@@ -450,3 +469,32 @@ $(ECO_VIEW_CHECKS:%=eco-%): eco-%: $(ECO_FLOW)/milksnake.gds
 # the whole sign-off of revision B
 eco-signoff: $(ECO_FLOW)/milksnake.gds
 	signoff run signoff/milksnake_eco.toml -j $(NUM_THREADS) --out $(REVISION_B_BUILD)/signoff
+
+# 140 MHz grade
+# The grade builds revision A's RTL at 140 MHz in a folder of its own, through the same stages with the
+# settings of flow/grade_140.tcl, and signs off under signoff/milksnake_140.toml. Any target of the
+# flow runs for the grade as grade-TARGET.
+GRADE_BUILD = build/grade_140
+GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE_SETTINGS=flow/grade_140.tcl \
+    GRADE_SDC=constraints/milksnake_140.sdc MODE_SDC_SUFFIX=_140 CONFIG=signoff/milksnake_140.toml \
+    HANDOFF=$(HANDOFF_ROOT)/grade_140 LAYOUT_PICTURE=runs/milksnake_140_layout.png
+GRADE_TARGETS = synth floorplan global-place place cts global-route route final gds equivalence early \
+    layout-picture handoff-views grade-design $(OWN_CHECKS)
+.PHONY: $(GRADE_TARGETS:%=grade-%) grade-signoff
+
+$(filter-out grade-grade-design,$(GRADE_TARGETS:%=grade-%)): grade-%: grade-grade-design
+	@$(GRADE) $*
+
+# The grade's design file is revision A's at the grade's clocks and constraints.
+GRADE_DESIGN_EDIT = .clocks = [{port: "core_clk", period_ns: $$core, target_ns: $$core}, \
+    {port: "s_axi_aclk", period_ns: $$axi, target_ns: $$axi}] \
+    | .flow = {config: "flow/grade_140.tcl", sdc: ["constraints/func_140.sdc"]}
+grade-grade-design: $(GRADE_BUILD)/design.json
+$(GRADE_BUILD)/design.json: $(call stamp,grade_design,$(call hash,$(DESIGN_JSON)))
+	@mkdir -p $(@D)
+	@jq --argjson core 7.142 --argjson axi 14.284 '$(GRADE_DESIGN_EDIT)' $(DESIGN_JSON) > $@
+	@echo "grade: design file $@"
+
+# the whole sign-off of the grade
+grade-signoff: grade-gds
+	signoff run signoff/milksnake_140.toml -j $(NUM_THREADS) --out $(GRADE_BUILD)/signoff

@@ -11,8 +11,12 @@ set scan_shift [expr {$sdc_mode eq "shift"}]
 
 # clocks
 # axi_clk is core_clk divided by two at the source, so paths between them are timed as ordinary paths.
-set core_period [expr {$scan_shift ? 40.0 : 8.474}]
-set axi_period [expr {$scan_shift ? 40.0 : 16.948}]
+# A speed grade sets core_clock_period before it reads this file.
+if {![info exists core_clock_period]} {
+    set core_clock_period 8.474
+}
+set core_period [expr {$scan_shift ? 40.0 : $core_clock_period}]
+set axi_period [expr {$scan_shift ? 40.0 : 2 * $core_clock_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name axi_clk -period $axi_period [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]

@@ -1,6 +1,12 @@
 # common setup of every stage
 
 source flow/settings.tcl
+
+# A speed grade's own settings follow and override the base settings.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
+
 set flow_dir $::env(FLOW_DIR)
 
 # Steps that only some layout tools offer come from the hooks of the tool in use, where it has them.
@@ -50,17 +56,17 @@ proc read_libraries {} {
 }
 
 proc load_stage {stage} {
-    global flow_dir rc_script dont_use_cells
+    global flow_dir rc_script dont_use_cells sdc_file
     read_libraries
     read_db $flow_dir/$stage.odb
-    read_sdc constraints/milksnake.sdc
+    read_sdc $sdc_file
     source $rc_script
     set_dont_use $dont_use_cells
 }
 
 # Load a stage with the slow and fast corners, for hold repair and the reports after the clock tree.
 proc load_stage_corners {stage} {
-    global tech_lef cell_lef macro_masters corner_libraries flow_dir rc_script dont_use_cells
+    global tech_lef cell_lef macro_masters corner_libraries flow_dir rc_script dont_use_cells sdc_file
     define_corners {*}[dict keys $corner_libraries]
     read_lef $tech_lef
     read_lef $cell_lef
@@ -82,8 +88,9 @@ proc load_stage_corners {stage} {
 # Read the constraints again once the tree stands, so that each port budget counts from a reference
 # register at the mean clock arrival. Parasitics must be estimated or read first.
 proc read_constraints_with_tree {} {
+    global sdc_file
     set ::clock_tree_built 1
-    read_sdc constraints/milksnake.sdc
+    read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 }
 
@@ -123,4 +130,72 @@ proc microns {value} {
 
 proc units {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# The class of a setup path, for the reports by class.
+proc path_class {path} {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_cell [expr {[$start is_top_level_port] ? {} : [get_cells -of_objects $start]}]
+    set end_cell [expr {[$end is_top_level_port] ? {} : [get_cells -of_objects $end]}]
+    if {[llength $start_cell] && [string match RM_IHPSG13_* [get_property $start_cell ref_name]]} {
+        regexp {_([0-9]+x[0-9]+)_} [get_property $start_cell ref_name] -> size
+        return "sram read $size"
+    }
+    if {[llength $end_cell] && [string match RM_IHPSG13_* [get_property $end_cell ref_name]]} {
+        regexp {_([0-9]+x[0-9]+)_} [get_property $end_cell ref_name] -> size
+        regexp {^[A-Z]_[A-Z]+} [get_property $end lib_pin_name] pin
+        return "sram input $size $pin"
+    }
+    if {![llength $start_cell] || ![llength $end_cell]} {
+        return "ports"
+    }
+    set start_clock [lsort [lmap clock [get_property [get_pins [get_full_name $start_cell]/CLK] clocks] { get_name $clock }]]
+    set end_clock [lsort [lmap clock [get_property [get_property $path endpoint_clock_pin] clocks] { get_name $clock }]]
+    if {$start_clock ne $end_clock} {
+        return "$start_clock to $end_clock"
+    }
+    if {[string match u_core.u_modulator.* [get_full_name $start_cell]]
+        && [string match u_core.u_modulator.* [get_full_name $end_cell]]} {
+        return "modulator loop"
+    }
+    return "other"
+}
+
+# Write the worst setup path of each class, with the count of failing endpoints, and for an SRAM input
+# the pin's setup time and data slew.
+proc report_path_classes {file} {
+    set worst [dict create]
+    set failing [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        set class [path_class $path]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $class]} {
+            dict set worst $class $path
+            dict set failing $class 0
+        }
+        if {$slack < 0.0} {
+            dict incr failing $class
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-28s %8s %7s  %-56s %-56s %s" class slack failing start end "setup, slew"]
+    foreach class [lsort [dict keys $worst]] {
+        set path [dict get $worst $class]
+        set end [get_property $path endpoint]
+        set detail ""
+        if {[string match "sram input*" $class]} {
+            sta::redirect_string_begin
+            report_checks -to $end -path_delay max -format full
+            set text [sta::redirect_string_end]
+            # The report gives the setup time negated in its delay column.
+            regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $text -> increment
+            set setup [expr {-$increment}]
+            set slew [expr {max([get_property $end slew_max_rise], [get_property $end slew_max_fall])}]
+            set detail [format "%.3f ns, %.3f ns" $setup $slew]
+        }
+        puts $out [format "%-28s %8.3f %7d  %-56s %-56s %s" $class [get_property $path slack] [dict get $failing $class] \
+            [get_full_name [get_property $path startpoint]] [get_full_name $end] $detail]
+    }
+    close $out
 }

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 load_stage_corners 7_place
-read_sdc constraints/milksnake.sdc
+read_sdc $sdc_file
 set_routing_layers -signal $signal_layers
 set reports $flow_dir/reports
 file mkdir $reports
@@ -199,6 +199,11 @@ puts [format "balance: %d trunk buffers added, mean arrivals at the slow corner 
 estimate_parasitics -placement
 read_constraints_with_tree
 
+# Tap the clock pins of the SRAMs that the settings list early.
+if {[llength $advanced_macros]} {
+    source flow/macro_clock.tcl
+}
+
 # repair slew and load, then hold at both corners, then setup
 repair_design
 repair_timing -hold -hold_margin $hold_margin
@@ -220,6 +225,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.rpt
+report_path_classes $reports/cts_path_classes.rpt
 
 save_stage 8_cts
 write_verilog $flow_dir/8_cts.v

@@ -54,7 +54,7 @@ proc load_count {net} {
 set flow_dir $::env(BASE_DIR)
 load_stage_corners 12_final
 set flow_dir $eco_dir
-read_sdc constraints/milksnake.sdc
+read_sdc $sdc_file
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set db [ord::get_db]

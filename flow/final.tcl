@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 load_stage_corners 11_route
-read_sdc constraints/milksnake.sdc
+read_sdc $sdc_file
 set reports $flow_dir/reports
 file mkdir $reports
 
@@ -32,6 +32,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
+report_path_classes $reports/final_path_classes.rpt
 
 # report the modulator's registers, whose loop keeps room for the second revision
 set loop_path [lindex [find_timing_paths -path_delay max -to [get_pins u_core.u_modulator.*/D] -sort_by_slack] 0]

@@ -4,7 +4,7 @@ source flow/common.tcl
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $top
-read_sdc constraints/milksnake.sdc
+read_sdc $sdc_file
 source $rc_script
 check_setup -verbose -unconstrained_endpoints -loops
 

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 load_stage_corners 8_cts
-read_sdc constraints/milksnake.sdc
+read_sdc $sdc_file
 set_routing_layers -signal $signal_layers
 set reports $flow_dir/reports
 file mkdir $reports

@@ -11,7 +11,7 @@ read_spef -corner fast $handoff_dir/milksnake_fast_1p32V_m40C.spef
 # Read the mode with the tree built, so that each port budget counts from the register nearest the mean
 # clock arrival at both corners, and write it out plain.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $mode_sdc_files $mode]
 set_propagated_clock [all_clocks]
 foreach corner [dict keys $corner_libraries] {
     puts [format "mode %s, corner %s: setup %.3f ns, hold %.3f ns" $mode $corner [worst_slack -max -corner $corner] \

@@ -53,6 +53,9 @@ set file [open constraints/milksnake.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}]
 close $file
 set file [open $constraints w]
+if {[info exists core_clock_period]} {
+    puts $file "set core_clock_period $core_clock_period"
+}
 puts -nonewline $file [join $lines \n]
 close $file
 set ::clock_tree_built 1

@@ -53,6 +53,7 @@ proc list_paths {file skip_macros} {
 }
 list_paths $reports/place_worst_paths.rpt 0
 list_paths $reports/place_worst_logic_paths.rpt 1
+report_path_classes $reports/place_path_classes.rpt
 
 save_stage 7_place
 write_verilog $flow_dir/7_place.v

@@ -16,6 +16,8 @@ set macro_masters {
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 set rc_script $platform/setRC.tcl
+set sdc_file constraints/milksnake.sdc
+set mode_sdc_files {func constraints/func.sdc shift constraints/shift.sdc}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
@@ -99,6 +101,7 @@ set gate_buffer sg13g2_buf_8
 set tree_skew 0.3
 set balance_stages 6
 set hold_margin 0.1
+set advanced_macros {}
 
 # global routing
 set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.15 Metal5 0.1}

@@ -1,0 +1,4 @@
+# scan shift mode, 140 MHz grade
+
+set core_clock_period 7.142
+source constraints/shift.sdc

@@ -1,0 +1,25 @@
+# milksnake flow settings, 140 MHz grade
+
+# design and kit
+set core_clock_period 7.142
+set sdc_file constraints/milksnake_140.sdc
+set mode_sdc_files {func constraints/func_140.sdc shift constraints/shift_140.sdc}
+
+# clock tree
+# The 512-word SRAMs read too slowly for one period at their capture registers' clock, so each gets its
+# clock pin tapped early. The budget is derived in the specification (140 MHz grade).
+set advanced_macros {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+set advanced_macro_groups {
+    line_buffer u_core.u_line_buffer.*
+    curve_banks_0 u_core.u_lane_0.*
+    curve_banks_1 u_core.u_lane_1.*
+}
+set advance_read_margin 0.2
+set advance_limit 0.6
+set advance_skew_budget 0.52
+set advance_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set advance_slew 0.16
