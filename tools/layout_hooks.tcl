@@ -21,3 +21,8 @@ proc hook_check_routes {report} {
 proc hook_patch_repair_options {} {
     list -skip_cell_moves -skip_placing_again -skip_remap
 }
+
+# Estimate wires from the extraction rules, so that estimates foretell the extraction.
+proc hook_estimate_by_extraction {rules} {
+    set_extraction_rules_file $rules
+}
