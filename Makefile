@@ -213,7 +213,7 @@ clock-tree-check: $(VIEWS)/12_final.odb
 	    MODE=$$mode MODE_SDC=constraints/$${mode}$(MODE_SDC_SUFFIX).sdc CORNER=$$corner FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
 	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_check.tcl \
 	        > $(CHECKS)/clock_tree_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL)|sinks|slew|load' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
+	    grep -E '^(PASS|FAIL)|sinks|slew|load|parasitics' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
 	done; done; \
 	[ $$failed -eq 0 ] || { echo "clock-tree-check: failed"; exit 1; }
 

@@ -7,13 +7,14 @@ set parasitics $::env(SPEF)
 source $::env(LIMITS)
 source flow/settings.tcl
 
-# Each corner takes the cell Liberty and the SRAM Liberty of its own conditions.
+# Each corner takes the cell Liberty and the SRAM Liberty of its own conditions, and its own scale of the
+# wire capacitance.
 set corner_views {
-    slow {sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C}
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C 1.12}
+    typ {sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C 1.0}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C 0.88}
 }
-lassign [dict get $corner_views $corner] cell_view sram_corner
+lassign [dict get $corner_views $corner] cell_view sram_corner capacitance_scale
 
 proc first_view {master kind suffix} {
     global sram_folders
@@ -37,16 +38,43 @@ foreach master $macro_masters {
 }
 read_def $layout_def
 
-# Extract once for all corners and modes, and again only when the layout is newer.
+# Extract once at nominal RC for all corners and modes, and again only when the layout is newer.
 if {![file exists $parasitics] || [file mtime $parasitics] < [file mtime $layout_def]} {
     puts "extracting $layout_def"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $parasitics
 }
-read_spef $parasitics
 
+# Scale the wire capacitance to the corner by the SPEF's capacitance unit, as sign-off does. Its slow and
+# fast corners take the spread of the kit's max and min rules on the capacitance alone, and keep the
+# resistance nominal.
+set corner_parasitics [file rootname $parasitics]_$corner.spef
+if {![file exists $corner_parasitics] || [file mtime $corner_parasitics] < [file mtime $parasitics]} {
+    set handle [open $parasitics]
+    set text [read $handle]
+    close $handle
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $capacitance_scale PF\n" text]} {
+        puts "FAIL $mode $corner: $parasitics has no capacitance unit of 1 PF"
+        exit 1
+    }
+
+    # Write under another name first, so that a run cut short leaves no partial file to be read later.
+    set handle [open $corner_parasitics.part w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $corner_parasitics.part $corner_parasitics
+}
+puts [format "%s %s: parasitics %s, wire capacitance scaled by %.2f, resistance nominal" $mode $corner \
+    $corner_parasitics $capacitance_scale]
+read_spef $corner_parasitics
+
+# constraints of the mode or of the speed grade
+set mode_constraints constraints/$mode.sdc
+if {[info exists ::env(MODE_SDC)]} {
+    set mode_constraints $::env(MODE_SDC)
+}
 set clock_tree_built 1
-source constraints/$mode.sdc
+source $mode_constraints
 set_propagated_clock [all_clocks]
 
 # measure the core tree at its registers and macros
@@ -78,7 +106,7 @@ if {$skew > $skew_limit} {
 # Take the clock-path slew limit of the constraints where it is tighter than the one of the limits file.
 set slew_limit $clock_slew_limit
 set slew_source "the limits file"
-foreach file [list constraints/$mode.sdc constraints/milksnake.sdc] {
+foreach file [list $mode_constraints constraints/milksnake.sdc] {
     set handle [open $file]
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*set_max_transition\s.*-clock_path} $line]
