@@ -9,9 +9,9 @@ source constraints/milksnake.sdc
 # The clock tree stage sizes each advance again from the SRAM's own read slack. Once the tree stands,
 # the propagated arrivals replace these latencies, and sign-off never reads them.
 set planned_advance {
-    RM_IHPSG13_1P_512x64_c2_bm_bist 0.35
-    RM_IHPSG13_1P_512x32_c2_bm_bist 0.15
-    RM_IHPSG13_1P_512x16_c2_bm_bist 0.15
+    RM_IHPSG13_1P_512x64_c2_bm_bist 0.43
+    RM_IHPSG13_1P_512x32_c2_bm_bist 0.40
+    RM_IHPSG13_1P_512x16_c2_bm_bist 0.26
 }
 foreach {master advance} $planned_advance {
     set clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $master"] \

@@ -55,6 +55,18 @@ proc read_libraries {} {
     }
 }
 
+# Hold repair off the nets on the pins that untouched_pins names. The mark stays in the database.
+proc keep_untouched_nets {} {
+    global untouched_pins
+    foreach pattern $untouched_pins {
+        set nets [get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+        if {[llength $nets]} {
+            set_dont_touch $nets
+        }
+        puts "untouched: [llength $nets] nets on $pattern"
+    }
+}
+
 proc load_stage {stage} {
     global flow_dir rc_script dont_use_cells sdc_file
     read_libraries

@@ -143,6 +143,29 @@ foreach buffer $trunk_cells {
 set gated [lmap gate [clock_gates] { [[$gate findITerm GCLK] getNet] getName }]
 set tree_options [list -buf_list $tree_buffers -sink_clustering_size $leaf_fanout {*}[hook tree_options]]
 clock_tree_synthesis -clk_nets $gated {*}$tree_options
+
+# Where a clock gate drives a single buffer far away, put a buffer beside the gate, so that the long wire
+# hangs on a buffer and not on the gate. The second pass then balances it with the rest.
+if {$gate_drive_distance ne ""} {
+    set moved 0
+    foreach gate [clock_gates] {
+        set net [[$gate findITerm GCLK] getNet]
+        set gate_loads [loads $net]
+        if {[llength $gate_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $gate_loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [centre [$gate getBBox]] gate_x gate_y
+        lassign [centre [[[lindex $gate_loads 0] getInst] getBBox]] load_x load_y
+        if {abs($load_x - $gate_x) + abs($load_y - $gate_y) <= [units $gate_drive_distance]} {
+            continue
+        }
+        insert_buffer -buffer_cell $gate_buffer -net [$net getName] -buffer_name [$gate getName]_drive \
+            -net_name [$net getName]_drive -location [list [microns $gate_x] [microns $gate_y]]
+        incr moved
+    }
+    detailed_placement
+    puts "buffered $moved clock gates beside the gate"
+}
 clock_tree_synthesis -clk_nets $taps {*}$tree_options
 report_cts -out_file $reports/cts.rpt
 

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_stage 5_pdn
+keep_untouched_nets
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 

@@ -14,6 +14,7 @@ set reports $flow_dir/reports
 set branch_master [$db findMaster $trunk_buffer]
 set tap_masters [lmap master $advance_buffers { $db findMaster $master }]
 set tap_master [lindex $tap_masters 0]
+set driver_masters [lmap master $advance_drivers { $db findMaster $master }]
 
 proc clock_arrival {pin} {
     get_property [get_pins $pin] arrival_max_rise
@@ -41,6 +42,10 @@ proc worst_slew {pins} {
     }
     return $slew
 }
+
+# Estimate wires from the extraction rules where the layout tool can. Its default clock wire, priced
+# on the lower layers, put the branches' wide upper-layer wires 0.2 ns later than extraction did.
+hook estimate_by_extraction $platform/rcx_patterns.rules
 
 # Measure the latest register of the core clock, SRAMs aside.
 estimate_parasitics -placement
@@ -159,8 +164,8 @@ dict for {group members} $plan {
     }
     assign_ndr -ndr clock_trunk -net [$group_net getName]
 
-    # Feed the launch from the trunk net, and size the tap buffers, so that the group comes nearest its
-    # target, never before the floor.
+    # Feed the launch from the trunk net, and size the group's driver and the tap buffers, so that the
+    # group comes nearest its target, never before the floor.
     set target 1e9
     foreach member $members {
         lassign $member inst slack arrival advance
@@ -168,6 +173,7 @@ dict for {group members} $plan {
     }
     set target [expr {max($floor, $target)}]
     set taps [lmap member $members { $block findInst [[lindex $member 0] getName]_clock_tap }]
+    set driver [lindex $branch_cells end]
     set chosen ""
     set best_error 1e9
     foreach net $sources {
@@ -176,22 +182,26 @@ dict for {group members} $plan {
         }
         [$launch findITerm A] disconnect
         [$launch findITerm A] connect $net
-        foreach master $tap_masters {
-            foreach tap $taps {
-                $tap swapMaster $master
-            }
-            estimate_parasitics -placement
-            set earliest [tcl::mathfunc::min {*}[lmap member $members { clock_arrival [[lindex $member 0] getName]/A_CLK }]]
-            set slew [worst_slew $branch_pins]
-            puts [format "  trial %s from %s by %s: earliest %.3f ns, slew %.3f ns" $group [$net getName] \
-                [$master getName] $earliest $slew]
-            if {$earliest < $floor || $slew > $advance_slew} {
-                continue
-            }
-            if {abs($earliest - $target) < $best_error} {
-                set best_error [expr {abs($earliest - $target)}]
-                set chosen $net
-                set chosen_master $master
+        foreach driver_master $driver_masters {
+            $driver swapMaster $driver_master
+            foreach master $tap_masters {
+                foreach tap $taps {
+                    $tap swapMaster $master
+                }
+                estimate_parasitics -placement
+                set earliest [tcl::mathfunc::min {*}[lmap member $members { clock_arrival [[lindex $member 0] getName]/A_CLK }]]
+                set slew [worst_slew $branch_pins]
+                puts [format "  trial %s from %s by %s and %s: earliest %.3f ns, slew %.3f ns" $group [$net getName] \
+                    [$driver_master getName] [$master getName] $earliest $slew]
+                if {$earliest < $floor || $slew > $advance_slew} {
+                    continue
+                }
+                if {abs($earliest - $target) < $best_error} {
+                    set best_error [expr {abs($earliest - $target)}]
+                    set chosen $net
+                    set chosen_driver $driver_master
+                    set chosen_master $master
+                }
             }
         }
     }
@@ -200,14 +210,15 @@ dict for {group members} $plan {
     }
     [$launch findITerm A] disconnect
     [$launch findITerm A] connect $chosen
+    $driver swapMaster $chosen_driver
     foreach tap $taps {
         $tap swapMaster $chosen_master
     }
     foreach member $members {
         lappend rows [concat $member $group [$chosen getName]]
     }
-    puts [format "sram clock: %s branch of %d buffers from %s, taps %s, target %.3f ns" $group \
-        [llength $branch_cells] [$chosen getName] [$chosen_master getName] $target]
+    puts [format "sram clock: %s branch of %d buffers from %s, driver %s, taps %s, target %.3f ns" $group \
+        [llength $branch_cells] [$chosen getName] [$chosen_driver getName] [$chosen_master getName] $target]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 load_stage 6_global_place
+keep_untouched_nets
 set_routing_layers -signal $signal_layers
 set reports $flow_dir/reports
 file mkdir $reports

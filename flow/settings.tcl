@@ -17,6 +17,7 @@ set macro_masters {
 }
 set rc_script $platform/setRC.tcl
 set sdc_file constraints/milksnake.sdc
+set untouched_pins {}
 set mode_sdc_files {func constraints/func.sdc shift constraints/shift.sdc}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
@@ -98,6 +99,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
 set gate_fanout 6
 set gate_buffer sg13g2_buf_8
+set gate_drive_distance {}
 set tree_skew 0.3
 set balance_stages 6
 set hold_margin 0.1
