@@ -113,7 +113,7 @@ dict for {group members} $plan {
         set buffer [odb::dbInst_create $block $branch_master sram_branch_${group}_$step]
         $buffer setLocation [expr {$x - [$branch_master getWidth] / 2}] [expr {$y + [units 4.0]}]
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block sram_branch_${group}_$step]
+        set output [odb::dbNet_create $block sram_clock_${group}_$step]
         $output setSigType CLOCK
         [$buffer findITerm X] connect $output
         if {$input ne ""} {
@@ -145,7 +145,7 @@ dict for {group members} $plan {
         set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap]
         $tap setLocation $x $y
         $tap setPlacementStatus PLACED
-        set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+        set tap_net [odb::dbNet_create $block ${name}_clock]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $group_net
         [$tap findITerm X] connect $tap_net
