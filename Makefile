@@ -169,11 +169,13 @@ $(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
 	$(call gds_merge,$(FLOW))
 
 # hand-off views
-# make handoff writes revision A's views, then revision B's from the ECO's layout, each to a folder of its own.
+# make handoff writes revision A's views, then revision B's from the ECO's layout, then the 140 MHz grade's,
+# each to a folder of its own.
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory eco-gds
 	@$(REVISION_B_VIEWS) handoff-views
+	@$(MAKE) --no-print-directory grade-handoff-views
 
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
@@ -290,24 +292,27 @@ layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# Rebuild both revisions from the sources, run each whole sign-off and then the project's own checks.
-# The experiments under exp/ stay.
+# Rebuild both revisions and the 140 MHz grade from the sources, run each whole sign-off and then the
+# project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
     reset-check reset-check-bad gds-check gds-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
-	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT)
+	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT) $(GRADE_BUILD)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory grade-gds
+	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def
 	@passed=0; failed=0; \
-	for revision in a b; do \
+	for revision in a b 140; do \
 	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
-	    else config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; fi; \
-	    echo "signoff: whole run of revision $$revision"; \
+	    elif [ $$revision = b ]; then config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; \
+	    else config=signoff/milksnake_140.toml; out=$(GRADE_BUILD); checks="$(OWN_CHECKS:%=grade-%)"; fi; \
+	    echo "signoff: whole run of $$config"; \
 	    if signoff run $$config -j $(NUM_THREADS) --out $$out/signoff > $$out/signoff.log 2>&1 \
 	        && grep -q '^SIGNOFF PASS' $$out/signoff.log; \
-	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: revision $$revision is not SIGNOFF PASS"; fi; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$config is not SIGNOFF PASS"; fi; \
 	    tail -3 $$out/signoff.log; \
 	    for check in $$checks; do \
 	        echo "signoff: $$check"; \
@@ -383,7 +388,7 @@ bench-timing-shifts:
 
 # Run every step of continuous integration, go on past a failure, and close with the count.
 CI_STEPS = bench eco-bench place equivalence early check-floorplan check-floorplan-bad eco-equivalence \
-    eco-equivalence-bad
+    eco-equivalence-bad grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

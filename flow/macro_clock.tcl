@@ -127,8 +127,10 @@ dict for {group members} $plan {
     set launch [lindex $branch_cells 0]
     set group_net $input
 
-    # Hang a tap buffer beside each SRAM's clock pin on the group's driver.
+    # Give each SRAM a spoke buffer beside the group's driver, whose wire runs to a tap buffer beside the
+    # SRAM's clock pin. One wire a buffer keeps the slews low and the estimates near the extraction.
     set branch_pins [lmap buffer $branch_cells { get_pins [$buffer getName]/A }]
+    set spoke 0
     foreach member $members {
         set inst [lindex $member 0]
         set name [$inst getName]
@@ -147,11 +149,22 @@ dict for {group members} $plan {
         $tap setPlacementStatus PLACED
         set tap_net [odb::dbNet_create $block ${name}_clock]
         $tap_net setSigType CLOCK
-        [$tap findITerm A] connect $group_net
         [$tap findITerm X] connect $tap_net
         $clock_pin disconnect
         $clock_pin connect $tap_net
-        lappend branch_pins [get_pins ${name}_clock_tap/A] [get_pins $name/A_CLK]
+
+        set spoke_buffer [odb::dbInst_create $block $branch_master ${name}_clock_spoke]
+        $spoke_buffer setLocation [expr {$group_x + $spoke * [$branch_master getWidth]}] [expr {$group_y - [units 8.0]}]
+        $spoke_buffer setPlacementStatus PLACED
+        set spoke_net [odb::dbNet_create $block ${name}_spoke]
+        $spoke_net setSigType CLOCK
+        [$spoke_buffer findITerm A] connect $group_net
+        [$spoke_buffer findITerm X] connect $spoke_net
+        [$tap findITerm A] connect $spoke_net
+        assign_ndr -ndr clock_trunk -net [$spoke_net getName]
+        lappend branch_cells $spoke_buffer
+        lappend branch_pins [get_pins ${name}_clock_spoke/A] [get_pins ${name}_clock_tap/A] [get_pins $name/A_CLK]
+        incr spoke
 
         # Remove a leaf buffer that drove this SRAM alone.
         if {[load_count $leaf] == 0} {
@@ -173,7 +186,7 @@ dict for {group members} $plan {
     }
     set target [expr {max($floor, $target)}]
     set taps [lmap member $members { $block findInst [[lindex $member 0] getName]_clock_tap }]
-    set driver [lindex $branch_cells end]
+    set driver [lindex $branch_cells end-[llength $members]]
     set chosen ""
     set best_error 1e9
     foreach net $sources {
@@ -216,6 +229,16 @@ dict for {group members} $plan {
     }
     foreach member $members {
         lappend rows [concat $member $group [$chosen getName]]
+    }
+
+    # Keep repair off the branch, whose delays are now chosen.
+    foreach cell [concat $branch_cells $taps] {
+        set_dont_touch [get_cells [$cell getName]]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set_dont_touch [get_nets [[$iterm getNet] getName]]
+            }
+        }
     }
     puts [format "sram clock: %s branch of %d buffers from %s, driver %s, taps %s, target %.3f ns" $group \
         [llength $branch_cells] [$chosen getName] [$chosen_driver getName] [$chosen_master getName] $target]

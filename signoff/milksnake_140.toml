@@ -11,7 +11,7 @@ gds = "build/grade_140/milksnake.gds"
 
 # activity for power and static drop
 [power]
-workload = "test=workload,seed=1,period_ns=7.142"
+workload = "test=workload,seed=1 +period_ns=7.142"
 
 # functional mode first, then scan shift
 [[mode]]
