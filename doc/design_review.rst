@@ -160,3 +160,109 @@ plusargs (``test=NAME``) in ``design.json``.
        the SDC adds it to the uncertainty between the clocks, setup and
        hold.
      - sign-off slack in every mode and corner
+
+140 MHz grade
+-------------
+
+The specification's section 140 MHz grade was reviewed once in the same
+way, by a reader who saw the requirements, the whole plan, the grade's
+locked limits and the released project, and who worked the grade against
+its budgets. Each finding was checked against the kit's Liberty and the
+released run records, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The clock-tree check measures skew over registers and SRAM clock
+       pins, late arrivals derated, and read 0.331 ns on the released tree
+       (run route-3). A 0.35 ns advance on a line buffer whose capture
+       registers are the earliest sinks gives 0.331 + 1.05 x 0.35 =
+       0.70 ns, over the 0.6 ns limit.
+     - serious
+     - Each SRAM's advance is sized from its own read slack, and no SRAM
+       clock pin is tapped before the latest register arrival less a skew
+       budget under 0.6 ns. If the line and tag buffers still miss, their
+       reads take two cycles, as an RTL patch applied to a copy.
+     - runs grade-cts-1 to grade-route-10 (``runs/grade_140.rst``:
+       intended and built advance and read slack of each SRAM, the
+       check's skew at every corner and mode);
+       ``make grade-clock-tree-check``; run signoff-140
+   * - G2
+     - Sign-off's clock skew counts registers only, so the SRAM advance
+       is invisible to it, and the only bound is the 0.6 ns of the
+       project's own clock-tree check.
+     - minor
+     - The specification states that this 0.6 ns is its limit and is
+       never raised. No lock entry is added, because sign-off's skew
+       figure leaves SRAMs out.
+     - ``make clock-tree-check`` on each build, with
+       ``grade-clock-tree-check-bad`` failing
+   * - G3
+     - Revision B's ECO runs on revision A's routed database, and both
+       118 MHz revisions must keep rebuilding byte for byte, so a
+       retiming edit in ``rtl/`` would reopen both.
+     - minor
+     - Any RTL change for the grade is a patch applied to a copy, and
+       must be cycle-exact against the locked testbench.
+     - the md5 of both 118 MHz final DEFs at release 1.0 and at the
+       grade's release commit, in the grade's run record
+   * - G4
+     - The input budget named A_ADDR and A_BM, which have negative setup
+       in the slow Liberty, while A_MEN and A_WEN need 0.54 ns at 0.2 ns
+       of data slew and 0.89 ns at 0.6 ns. The access times were read at
+       the 0.008 ns clock-slew row (6.45 ns for the 512x64 against
+       6.48 ns at 0.1 ns).
+     - minor
+     - The input budget is 7.142 ns less the advance, the uncertainty,
+       the clock-path derate and the A_MEN setup at the data slew held at
+       the SRAM's pins. The read budget is read at 0.1 ns of clock slew.
+     - run grade-place-1 (``runs/grade_140_place_1.rst``: worst path
+       into each SRAM class, with its setup and slew)
+
+Release 1.0
+-----------
+
+Three faults were found in the project's own checks and configurations of
+release 1.0 after its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The clock-tree check extracted the layout once, at nominal RC, and
+       read that extraction at every corner, so the slow corner's clock
+       slews were measured on nominal wires.
+     - serious
+     - Each corner is read on its own extraction, scaled as sign-off
+       scales it.
+     - ``make clock-tree-check``, ``eco-clock-tree-check`` and
+       ``grade-clock-tree-check``, with the slowest pin's slew before and
+       after in the run record
+   * - B2
+     - Revision B's frozen table excepted ``spare_*``, so every spare cell
+       was left out of the clock-tree comparison.
+     - serious
+     - The except list names exactly the clamp register and the one spare
+       flop that it took.
+     - revision B's sign-off, run again
+   * - B3
+     - ``tests/cases/bench_timing_shifts.sh``, which moves each interface
+       timing by one cycle in a copy of the RTL and expects the testbench
+       to fail, was only run by hand.
+     - minor
+     - It runs as ``make bench-timing-shifts``, outside continuous
+       integration.
+     - run once at the release commit, recorded

@@ -9,7 +9,8 @@ Views
 
 ``make handoff`` writes the views of both revisions, revision A's to
 ``build/handoff/revision_a/`` and revision B's to
-``build/handoff/revision_b/``, with the same file names. The mode SDCs
+``build/handoff/revision_b/``, and those of the 140 MHz grade to
+``build/handoff/grade_140/``, with the same file names. The mode SDCs
 refer to two register clock pins of the netlist for their port budgets,
 so read them with ``milksnake.v`` linked. The timing models carry no
 on-chip variation derate, so apply the chip's own.
@@ -64,11 +65,41 @@ checks do not judge is listed there and in the README: the abstract is
 checked only for its TopMetal1 pin widths, and the timing models were not
 compared with a flat timing run of a chip.
 
+140 MHz grade
+~~~~~~~~~~~~~
+
+The 140 MHz grade is revision A's function laid out anew for core_clk at
+7.142 ns and s_axi_aclk at 14.284 ns (``make grade-gds``). It has the same
+outline, pins and pin order, macros and their places, power grid and
+TopMetal1 straps, and the same clock trunk, so the chip's floorplan and
+grid serve it as they serve revision A. It has no revision B clamp. Its
+netlist, placement and routing are its own, so take all of its views
+together.
+
+What differs for the chip:
+
+- Clocks. The port budgets stay in nanoseconds, so at 140 MHz the pixel
+  input keeps 3.8 ns, the pulse output 3.0 ns and AXI 8.5 ns each way. The
+  100 ps allowed between the two clock pins is the same.
+- SRAM clock advance. Each 512-word SRAM takes its clock from a branch of
+  its own off the core trunk, 0.35 to 0.46 ns ahead of its place on the
+  register tree (line and tag buffers) and 0.20 to 0.26 ns ahead (curve
+  banks), inside the 3.0 ns insertion and the 0.6 ns skew of the core tree.
+  The timing models hold this inside the block, and nothing changes at the
+  clock pin.
+- Timing models. The same three corners are written in the same way, with
+  the grade's constraints (``constraints/func_140.sdc`` and
+  ``shift_140.sdc``) and periods.
+- Power. Sign-off measured the grade's power with the workload run at
+  7.142 ns (``README.md``), against revision A's at 8.474 ns, and its
+  static IR drop at that power.
+
 Clocks
 ------
 
-Drive core_clk at 118 MHz and s_axi_aclk at 59 MHz from one source, with
-s_axi_aclk's rising edges on every other rising edge of core_clk. The block
+Drive core_clk at 118 MHz and s_axi_aclk at 59 MHz from one source (140 MHz
+and 70 MHz for the 140 MHz grade), with s_axi_aclk's rising edges on every
+other rising edge of core_clk. The block
 times the paths between the two clocks as synchronous, with 100 ps of
 extra uncertainty in each direction for the skew between the two clock
 pins. Keep the arrival difference of the two clocks at the block's pins

@@ -6,7 +6,8 @@ engine serves one colour separation. It takes the screened contone stream
 of a 4,096-pixel scan stripe, two pixels per clock, corrects dot gain by
 tone, local coverage and screen, and sends two 12-bit laser pulse codes per
 clock to the imaging-head serializer. It is a flat block in IHP SG13G2 with
-15 SRAM macros, and runs at 118 MHz.
+15 SRAM macros, and runs at 118 MHz, or at 140 MHz in its faster speed
+grade.
 
 This document is the specification: the data path and its arithmetic, the
 pipeline, memories, clocks and resets, and the floorplan. What you see at
@@ -525,6 +526,150 @@ registers (555, 555, 555 and 554 flops), and chains 4 to 7 the axi_clk
 registers (532, 532, 532 and 531). No chain ends on a synchronizer's first
 stage. scan_en reaches its pins through a buffer tree, and each scan_out
 is gated by scan_en. Clock gates take their test enable from scan_en.
+
+140 MHz grade
+-------------
+
+The 140 MHz grade (milksnake_140) is revision A's RTL, unchanged, laid
+out anew with core_clk at 7.142 ns and axi_clk at 14.284 ns, still
+synchronous at half rate. Scan shift stays at 25 MHz. Everything else is
+as at 118 MHz: outline, pins, macros, power grid, clock trunk, uncertainty
+(250 ps setup, 50 ps hold), 5% OCV, port budgets in nanoseconds, clock-tree
+limits, IR drop, starting utilization, the latency of 16 cycles and the
+line of 2,050 cycles. Revision B's clamp is not part of the grade.
+
+You build the grade with ``make grade-TARGET`` (``make grade-cts``, for
+example), which runs the same stage scripts in ``build/grade_140`` with
+``flow/grade_140.tcl`` over the base settings. Its flow constraints,
+``constraints/milksnake_140.sdc``, set the period and read the base file,
+and ``func_140.sdc`` and ``shift_140.sdc`` are its sign-off modes.
+``make grade-signoff`` runs sign-off under ``signoff/milksnake_140.toml``.
+Revision A's files stay as they are, so both 118 MHz revisions still
+rebuild byte for byte.
+
+Read budget
+~~~~~~~~~~~
+
+The figures below were read from the slow-corner Liberty views that the
+flow reads, interpolated linearly in each table: SRAM access at 0.1 ns of
+A_CLK slew and 10 fF, and the setup of the capture register
+(sg13g2_sdfrbpq_1, pin D) at 0.1 ns of clock slew and 0.082 ns of data
+slew, the read data's own at 10 fF. With the SRAM clock pin at the arrival
+of its capture registers, the read slack is 7.142 ns less the derated
+access, the register setup (0.336 ns), the setup uncertainty (0.25 ns) and
+0.086 ns of clock paths. That last figure is the 5% derate both ways on
+the 1.76 ns of core latency that sign-off read (run route-3), less about
+0.09 ns that CRPR gives back on the common trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ns
+     - 512x64
+     - 512x32
+     - 512x16
+     - 64x64
+   * - access, A_CLK to A_DOUT (with 5% late derate)
+     - 6.478 (6.802)
+     - 6.443 (6.766)
+     - 6.311 (6.627)
+     - 5.217 (5.477)
+   * - read slack at 7.142 ns
+     - -0.332
+     - -0.295
+     - -0.156
+     - +0.993
+   * - advance for +0.1 ns of slack
+     - 0.432
+     - 0.395
+     - 0.256
+     - none
+   * - input budget at 0.2 ns data slew
+     - 5.834
+     - 5.871
+     - 6.010
+     -
+   * - input budget at 0.6 ns data slew
+     - 5.479
+     - 5.517
+     - 5.655
+     -
+
+An advanced SRAM clock takes the same time from the SRAM's inputs. Their
+setup was read at 0.1 ns of A_CLK slew and at 0.2 and 0.6 ns of data slew,
+the latter 5 ps past the tables' last column and extended from it. A_ADDR
+(-0.504 and -0.148 ns), A_DIN and A_BM (at most -0.422 and -0.076 ns) set
+up after the clock edge, so the enables set the budget: A_MEN 0.540 and
+0.895 ns, A_WEN 0.529 and 0.884 ns, A_REN 0.214 and 0.563 ns. Every path
+into a 512-word SRAM must fit the input budget in the table, which is
+7.142 ns less the advance, the uncertainty, the 0.086 ns of clock paths
+and the A_MEN setup at the data slew held at the SRAM's pins.
+
+These are Liberty figures. The released layout timed at 7.142 ns, with
+its SRAM clock pins already 0.15 to 0.25 ns ahead of their capture
+registers, read the 512x64 at -0.26 ns, the 512x16 at -0.08, the 512x32
+at +0.03 and the 64x64 at +0.19 ns. The layout, with its wires and loads,
+therefore sizes each advance, and its figures are in runs grade-place-1,
+grade-cts-1 and signoff-140.
+
+Useful skew
+~~~~~~~~~~~
+
+The clock pin of every 512-word SRAM (line buffers, tag buffer and curve
+banks) is tapped ahead of its capture registers, and the 64x64 exposure
+tables stay on their leaves. Until the tree is built, the flow constraints
+give those clock pins a negative latency of the advance that the table
+above asks for, so that synthesis, placement and repair time the reads and
+the inputs as they will be. Once the tree stands, the clock tree stage
+(``flow/macro_clock.tcl``) drops these latencies and reads each SRAM's read
+slack with the SRAM still on its leaf. The advance is what that slack lacks
+of a 0.2 ns read margin.
+
+The SRAMs then leave their leaves for branches of their own, one for each
+group: the line and tag buffers, the curve banks of lane 0 and those of
+lane 1. A branch starts with a buffer beside the core trunk's tap and runs
+on the trunk's wide rule, with a repeater every 450 um, to the middle of
+the group's clock pins. There each SRAM has a spoke buffer, whose own wire
+runs to a tap buffer beside the SRAM's clock pin. The stage feeds the
+branch from the trunk net, and sizes the group's driver and taps, so that
+the group's earliest clock pin comes nearest its target. The branch's cells
+and nets are then kept from repair. The stage writes the intended and built
+advance of each SRAM to ``reports/sram_clock.rpt``.
+
+The advance counts in the skew of the clock-tree check, the latest less
+the earliest late-derated arrival over registers and SRAM clock pins,
+whose 0.6 ns is the specification's limit and is never raised. No SRAM
+clock pin is therefore tapped before the latest register less a skew
+budget. The released tree spread its register clock pins from 1.748 to
+1.869 ns at the slow corner (0.12 ns), which leaves about 0.48 ns of
+advance before margin, so the 512x64 fits with little to spare. The
+budget is set in the flow's own estimate, which reads the tree about
+0.1 ns early against the extraction that sign-off and the check read. A
+budget of 0.48 ns in the flow gave 0.538 ns in the check (run
+grade-route-10). The register tree is built to a tighter skew target than
+at 118 MHz (0.1 ns) to leave the advance more room. Where the floor binds,
+the SRAM keeps the read slack that is left.
+
+The read data of the 512-word SRAMs is kept out of repair. The platform's
+Liberty gives A_DOUT a load limit of "6.4e-14" pF, and repair put a
+0.12 ns buffer into every read against it. The kit's own limit, 0.064 pF,
+is held by ``make clock-tree-check``.
+
+If the 512x64 and 512x32 reads still cannot close, they take two cycles.
+Because these SRAMs are read at most once in four cycles, their capture
+registers can load in the second cycle after the read, under a multicycle
+path with a testbench assertion that the data is stable by then. That RTL
+change is a patch applied to a copy and must stay cycle-exact against the
+locked testbench.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The 0.2 ns limit on clock-path slew stands. None of its three sources
+(sign-off's 150 ps at typical, the slow over typical ratio of 1.54 and the
+0.595 ns end of the A_CLK tables) depends on the period, and at 7.142 ns
+the limit is 2.8% of the period. At 0.2 ns of A_CLK slew each SRAM access
+is about 0.02 ns longer than in the table.
 
 ECO room
 --------

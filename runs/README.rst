@@ -197,7 +197,40 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0
      - 0 and 0
      - 540,980 and 542,244
+   * - `grade-place-1 <grade_140_place_1.rst>`_
+     - placement, 140 MHz grade
+     - -0.013
+     - -0.24
+     - -0.28
+     - 0
+     -
+     - 509,010
+   * - `grade-route-8 <grade_140.rst>`_
+     - GDS, own clock-tree check passed
+     - 0.085
+     - 0
+     - 0.071
+     -
+     - 0
+     -
+   * - `grade-route-9 <grade_140.rst>`_
+     - GDS, sign-off slack failed
+     - -0.041
+     -
+     -
+     -
+     - 0
+     -
+   * - `signoff-140 <grade_140.rst>`_
+     - whole sign-off of the grade (grade-route-10), SIGNOFF PASS
+     - 0.101
+     - 0
+     - 0.067
+     - 2 edges over reduced capacity
+     - 0 and 0
+     - 545,697
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
-in about 200 cells near the modulator, too few to show at that scale.
+in about 200 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows the
+140 MHz grade of signoff-140.

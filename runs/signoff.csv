@@ -16,6 +16,23 @@ milksnake,setup_slack_ns,1.06808
 milksnake,synth_cells,22818
 milksnake,timed_endpoints,24439
 milksnake,wire_length_um,2.07351e+06
+milksnake_140,bench_latency_cycles,16
+milksnake_140,bench_line_cycles,2050
+milksnake_140,bench_stream_end_ns,534057
+milksnake_140,bench_stream_start_ns,299657
+milksnake_140,cell_area_um2,545697
+milksnake_140,core_area_um2,2.92625e+06
+milksnake_140,die_area_um2,3.00303e+06
+milksnake_140,excepted_endpoints,4786
+milksnake_140,exceptions,7
+milksnake_140,hold_slack_ns,0.067026
+milksnake_140,max_delays_ns,47.142
+milksnake_140,period_ns,7.142
+milksnake_140,power_mw,29.3341
+milksnake_140,setup_slack_ns,0.101162
+milksnake_140,synth_cells,22921
+milksnake_140,timed_endpoints,24439
+milksnake_140,wire_length_um,2.08975e+06
 milksnake_eco,bench_latency_cycles,16
 milksnake_eco,bench_line_cycles,2050
 milksnake_eco,bench_stream_end_ns,633660
