@@ -63,9 +63,9 @@ nominal RC, and the figures above at slow RC (`runs/grade_140.rst`).
 
 ## Status
 
-Release 1.1 is commit RELEASE_COMMIT. It adds the 140 MHz grade to release 1.0
-(df9e3cd), whose revisions A and B it rebuilds byte for byte (the md5 of
-both final DEFs is unchanged, `runs/grade_140.rst`). RELEASE_RUN
+Release 1.1 adds the 140 MHz grade to release 1.0 (df9e3cd), whose
+revisions A and B it rebuilds byte for byte (the md5 of both final DEFs is
+unchanged, `runs/grade_140.rst`).
 
 Closed:
 
