@@ -229,6 +229,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 2 edges over reduced capacity
      - 0 and 0
      - 545,697
+   * - `signoff-8 and release-3 <release_1_1.rst>`_
+     - clean rebuild and release runs of revisions A, B and the grade at f638103, release 1.1
+     - 1.068, 0.235 and 0.101
+     - 0
+     - 0.076, 0.054 and 0.067
+     - 0, 0 and 2 edges over reduced capacity
+     - 0 and 0
+     - 540,980, 542,244 and 545,697
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

@@ -63,9 +63,16 @@ nominal RC, and the figures above at slow RC (`runs/grade_140.rst`).
 
 ## Status
 
-Release 1.1 adds the 140 MHz grade to release 1.0 (df9e3cd), whose
-revisions A and B it rebuilds byte for byte (the md5 of both final DEFs is
-unchanged, `runs/grade_140.rst`).
+Release 1.1 is commit f638103. It adds the 140 MHz grade to release 1.0
+(df9e3cd), whose revisions A and B it rebuilds byte for byte (the md5 of
+both final DEFs is unchanged). From a clean checkout of f638103, beside the
+locked limits, `make signoff` rebuilt revision A, revision B and the grade
+and gave SIGNOFF PASS on all three, with all 32 own checks passing and
+each bad case failing (signoff-8, `runs/release_1_1.rst`).
+`signoff run --release` passed on all three configurations (release-3),
+`make handoff` wrote all three sets of views, and
+`make bench-timing-shifts` caught all 14 cases. The commits after f638103
+change only documents and run records.
 
 Closed:
 
