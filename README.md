@@ -18,8 +18,6 @@ revision A's routed layout (`doc/plan.rst`, Revision B). The 140 MHz grade
 outline, pins, macros and grid, with an early clock branch for every
 512-word SRAM (`doc/plan.rst`, 140 MHz grade).
 
-![routed layout of the 140 MHz grade](runs/milksnake_140_layout.png)
-
 ## Targets and results
 
 Figures for revisions A and B come from the whole sign-off runs signoff-4
@@ -60,6 +58,11 @@ extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 The own clock-tree check now reads each corner at its own RC. Revisions A
 and B read 0.169 ns of clock-path slew and 29.6 fF of read-data load at
 nominal RC, and the figures above at slow RC (`runs/grade_140.rst`).
+
+The 140 MHz grade's routed layout (signoff-140) has the same floorplan, with
+its own placement and routing:
+
+![routed layout of the 140 MHz grade](runs/milksnake_140_layout.png)
 
 ## Status
 
