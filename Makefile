@@ -356,7 +356,7 @@ picture: $(FLOW)/7_place.odb
 # The patches in eco/ apply to a copy of the RTL, model, bench and design file. The copy's design file
 # names its files from the project's root, as sign-off reads it.
 REVISION_B = build/revision_b
-REVISION_B_PATCHES = $(sort $(wildcard eco/*.patch))
+REVISION_B_PATCHES = eco/revision_b.patch eco/revision_b_bench.patch
 REVISION_B_KEY := $(call hash,$(DESIGN_JSON) $(RTL_FILES) $(wildcard model/* tb/*) $(REVISION_B_PATCHES))
 .PHONY: revision-b-sources
 revision-b-sources: $(REVISION_B)/design.json
@@ -474,6 +474,101 @@ $(ECO_VIEW_CHECKS:%=eco-%): eco-%: $(ECO_FLOW)/milksnake.gds
 # the whole sign-off of revision B
 eco-signoff: $(ECO_FLOW)/milksnake.gds
 	signoff run signoff/milksnake_eco.toml -j $(NUM_THREADS) --out $(REVISION_B_BUILD)/signoff
+
+# Revision C sources
+# Revision C's patches apply to a copy of revision B's patched sources, design file included.
+REVISION_C = build/revision_c
+REVISION_C_PATCHES = $(sort $(wildcard eco/revision_c*.patch))
+REVISION_C_KEY := $(call chain,$(REVISION_B_KEY) $(call hash,$(REVISION_C_PATCHES)))
+REVISION_C_RTL = $(shell jq -r '.files[]' $(REVISION_C)/design.json 2>/dev/null)
+.PHONY: revision-c-sources revision-c-synth metal-eco metal-gds metal-equivalence metal-equivalence-bad \
+    metal-bench metal-signoff metal-unchanged metal-unchanged-bad
+revision-c-sources: $(REVISION_C)/design.json
+
+$(REVISION_C)/design.json: $(call stamp,revision_c_sources,$(REVISION_C_KEY)) $(REVISION_B)/design.json
+	@rm -rf $(REVISION_C)/src && mkdir -p $(REVISION_C)/src
+	@cp -r $(REVISION_B)/src/. $(REVISION_C)/src/
+	@for patch in $(REVISION_C_PATCHES); do \
+	    echo "revision c: $$patch"; \
+	    patch -s -p1 -d $(REVISION_C)/src < $$patch || exit 1; \
+	done
+	@jq --arg root $(REVISION_C)/src/ '.files |= map($$root + .) | .bench.files |= map($$root + .) | .bench.inc |= map($$root + .) | .model = $$root + .model' $(REVISION_C)/src/$(notdir $(DESIGN_JSON)) > $@
+	@echo "revision c: sources in $(REVISION_C)/src"
+
+# Synthesis of revision C is the reference of its proof and of sign-off, and runs in a make of its own.
+revision-c-synth: $(REVISION_C)/design.json
+	@$(MAKE) --no-print-directory synth BUILD=$(REVISION_C) DESIGN_JSON=$(REVISION_C)/design.json
+
+# revision C's RTL, bench, coverage and mutant checks
+metal-bench: $(REVISION_C)/design.json
+	signoff run signoff/milksnake_metal.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(REVISION_C)/bench
+
+# Revision C metal-only ECO
+# The stage edits revision B's routed database by query, on spare gates and metal alone, and writes its
+# views to a folder of its own. It reads no netlist: the proof against revision C's synthesis follows.
+METAL_FLOW = $(REVISION_C)/flow
+METAL_KEY := $(call chain,$(ECO_KEY) $(call hash,flow/common.tcl flow/settings.tcl flow/metal_eco.tcl tools/layout_hooks.tcl))
+METAL_GDS_KEY := $(call chain,$(METAL_KEY) $(call hash,flow/gds.py))
+metal-eco: $(METAL_FLOW)/12_final.odb
+metal-gds: $(METAL_FLOW)/milksnake.gds
+
+$(METAL_FLOW)/12_final.odb: $(call stamp,metal_eco,$(METAL_KEY)) $(ECO_FLOW)/12_final.odb
+	$(call layout_stage_in,$(METAL_FLOW),metal_eco,$(METAL_FLOW)/logs/metal_eco.log,BASE_DIR=$(ECO_FLOW))
+	@grep -E '^(cells|spare|nets|router|antenna|corner)' $(METAL_FLOW)/reports/metal_eco.rpt
+
+# The GDS is written only from a layout that the proof passed.
+$(METAL_FLOW)/milksnake.gds: $(call stamp,metal_gds,$(METAL_GDS_KEY)) $(METAL_FLOW)/12_final.odb $(REVISION_C)/equivalence/proved
+	$(call gds_merge,$(METAL_FLOW))
+
+# equivalence of the edited netlist with the synthesized revision C RTL
+METAL_PROVED_NETLIST ?= $(METAL_FLOW)/12_final.v
+METAL_EQUIVALENCE ?= $(REVISION_C)/equivalence
+metal-equivalence: $(METAL_FLOW)/12_final.odb
+	@$(MAKE) --no-print-directory revision-c-synth
+	$(call equivalence_against,$(METAL_PROVED_NETLIST),$(REVISION_C_RTL),$(REVISION_C)/synth/stages,$(METAL_EQUIVALENCE))
+	@touch $(METAL_EQUIVALENCE)/proved
+
+$(REVISION_C)/equivalence/proved: $(METAL_FLOW)/12_final.odb
+	@$(MAKE) --no-print-directory metal-equivalence
+
+# The proof must fail on the edit without its count gating, where the event reaches the count bits as in
+# revision B.
+metal-equivalence-bad: $(METAL_FLOW)/12_final.odb
+	@mkdir -p $(REVISION_C)/cases
+	@perl tests/cases/metal_count_ungated.pl $(METAL_FLOW)/reports/metal_eco_nets.txt < $(METAL_FLOW)/12_final.v \
+	    > $(REVISION_C)/cases/count_ungated.v
+	@if $(MAKE) --no-print-directory metal-equivalence METAL_PROVED_NETLIST=$(REVISION_C)/cases/count_ungated.v \
+	    METAL_EQUIVALENCE=$(REVISION_C)/cases/equivalence > $(REVISION_C)/cases/equivalence.log 2>&1; then \
+	    cat $(REVISION_C)/cases/equivalence.log; echo "metal-equivalence-bad: the proof passed an ungated count"; exit 1; fi
+	@grep -E 'Verdict|equivalence: exit' $(REVISION_C)/cases/equivalence.log
+	@echo "metal-equivalence-bad: the proof failed as it must"
+
+# Check that the edit left every cell of revision B, the outline, rows, pins and supply wiring as they were.
+metal-unchanged: $(METAL_FLOW)/12_final.odb
+	python3 scripts/check_unchanged.py --cells $(ECO_FLOW)/12_final.def $(METAL_FLOW)/12_final.def
+
+# The check must fail on revision C's layout with one SRAM moved by a site.
+metal-unchanged-bad: $(METAL_FLOW)/12_final.odb
+	@mkdir -p $(REVISION_C)/cases
+	@python3 tests/cases/macro_moved.py $(METAL_FLOW)/12_final.def $(REVISION_C)/cases/macro_moved.def
+	@if python3 scripts/check_unchanged.py --cells $(ECO_FLOW)/12_final.def $(REVISION_C)/cases/macro_moved.def \
+	    > $(REVISION_C)/cases/unchanged.log 2>&1; then \
+	    cat $(REVISION_C)/cases/unchanged.log; echo "metal-unchanged-bad: the check passed a moved SRAM"; exit 1; fi
+	@grep FAIL $(REVISION_C)/cases/unchanged.log
+	@echo "metal-unchanged-bad: the check failed as it must"
+
+# Revision C's hand-off and own checks run the same rules on the edited layout.
+REVISION_C_VIEWS = $(MAKE) --no-print-directory VIEWS=$(METAL_FLOW) CHECKS=$(REVISION_C)/checks \
+    BAD_CASE=$(REVISION_C)/cases HANDOFF=$(HANDOFF_ROOT)/revision_c HANDOFF_BASE_KEY=$(METAL_GDS_KEY)
+METAL_VIEW_CHECKS = $(ECO_VIEW_CHECKS)
+$(METAL_VIEW_CHECKS:%=metal-%): metal-%: $(METAL_FLOW)/milksnake.gds
+	@$(REVISION_C_VIEWS) $*
+.PHONY: $(METAL_VIEW_CHECKS:%=metal-%)
+
+# the whole sign-off of revision C
+metal-signoff: $(METAL_FLOW)/milksnake.gds
+	signoff run signoff/milksnake_metal.toml -j $(NUM_THREADS) --out $(REVISION_C)/signoff
 
 # 140 MHz grade
 # The grade builds revision A's RTL at 140 MHz in a folder of its own, through the same stages with the
