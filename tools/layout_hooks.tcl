@@ -26,3 +26,13 @@ proc hook_patch_repair_options {} {
 proc hook_estimate_by_extraction {rules} {
     set_extraction_rules_file $rules
 }
+
+# Keep nets on a range of routing layers, apart from the ways into their pins.
+proc hook_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Cure the antenna violations of a metal-only change with metal bridges, which add no cells.
+proc hook_metal_route_options {} {
+    list -bridge_antennas
+}
