@@ -63,7 +63,7 @@ GDS_VIEWS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
 # changes, whatever their dates.
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-32)
 PLACE_SECTIONS = design and kit|floorplan|macros|pins|power grid|scan|global placement|detailed placement and repair
-ROUTE_SECTIONS = clock tree|global routing|detailed routing
+ROUTE_SECTIONS = clock tree|global routing|detailed routing|metal-only eco
 SECTIONS = $(PLACE_SECTIONS)|$(ROUTE_SECTIONS)
 # Compare the header's text after "# ", because awk variants differ in how they read an escaped "#" in a string.
 section = $(shell awk '/^\# ($(SECTIONS))$$/ { inside = (substr($$0, 3) == "$(1)") } inside' flow/settings.tcl $(GRADE_SETTINGS) \
@@ -170,12 +170,14 @@ $(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
 
 # hand-off views
 # make handoff writes revision A's views, then revision B's from the ECO's layout, then the 140 MHz grade's,
-# each to a folder of its own.
+# then revision C's from the metal-only ECO's layout, each to a folder of its own.
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory eco-gds
 	@$(REVISION_B_VIEWS) handoff-views
 	@$(MAKE) --no-print-directory grade-handoff-views
+	@$(MAKE) --no-print-directory metal-gds
+	@$(REVISION_C_VIEWS) handoff-views
 
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
@@ -292,22 +294,26 @@ layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# Rebuild both revisions and the 140 MHz grade from the sources, run each whole sign-off and then the
+# Rebuild revisions A, B and C and the 140 MHz grade from the sources, run each whole sign-off and then the
 # project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
     reset-check reset-check-bad gds-check gds-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
+METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read \
+    $(METAL_VIEW_CHECKS:%=metal-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
-	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT) $(GRADE_BUILD)
+	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory grade-gds
-	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def
+	$(MAKE) --no-print-directory metal-gds
+	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def $(GRADE_BUILD)/12_final.def $(METAL_FLOW)/12_final.def
 	@passed=0; failed=0; \
-	for revision in a b 140; do \
+	for revision in a b 140 c; do \
 	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
 	    elif [ $$revision = b ]; then config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; \
+	    elif [ $$revision = c ]; then config=signoff/milksnake_metal.toml; out=$(REVISION_C); checks="$(METAL_CHECKS)"; \
 	    else config=signoff/milksnake_140.toml; out=$(GRADE_BUILD); checks="$(OWN_CHECKS:%=grade-%)"; fi; \
 	    echo "signoff: whole run of $$config"; \
 	    if signoff run $$config -j $(NUM_THREADS) --out $$out/signoff > $$out/signoff.log 2>&1 \
@@ -388,7 +394,8 @@ bench-timing-shifts:
 
 # Run every step of continuous integration, go on past a failure, and close with the count.
 CI_STEPS = bench eco-bench place equivalence early check-floorplan check-floorplan-bad eco-equivalence \
-    eco-equivalence-bad grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad
+    eco-equivalence-bad grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
+    metal-bench metal-equivalence metal-equivalence-bad-read
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -400,7 +407,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(HANDOFF_ROOT)
+	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT)
 
 # Revision B ECO
 # The ECO patches revision A's final database with the netlist that synthesis makes of the revision B
@@ -524,7 +531,7 @@ $(METAL_FLOW)/milksnake.gds: $(call stamp,metal_gds,$(METAL_GDS_KEY)) $(METAL_FL
 # equivalence of the edited netlist with the synthesized revision C RTL
 METAL_PROVED_NETLIST ?= $(METAL_FLOW)/12_final.v
 METAL_EQUIVALENCE ?= $(REVISION_C)/equivalence
-metal-equivalence: $(METAL_FLOW)/12_final.odb
+metal-equivalence: $(METAL_FLOW)/12_final.odb $(REVISION_C)/design.json
 	@$(MAKE) --no-print-directory revision-c-synth
 	$(call equivalence_against,$(METAL_PROVED_NETLIST),$(REVISION_C_RTL),$(REVISION_C)/synth/stages,$(METAL_EQUIVALENCE))
 	@touch $(METAL_EQUIVALENCE)/proved
@@ -533,16 +540,25 @@ $(REVISION_C)/equivalence/proved: $(METAL_FLOW)/12_final.odb
 	@$(MAKE) --no-print-directory metal-equivalence
 
 # The proof must fail on the edit without its count gating, where the event reaches the count bits as in
-# revision B.
+# revision B. The difference lies 65,536 events from reset, so the checker finds no relation between the
+# registers and ends without an answer (exit 2) after about five minutes, which is a failure of the proof.
 metal-equivalence-bad: $(METAL_FLOW)/12_final.odb
+	@$(MAKE) --no-print-directory metal-equivalence-case CASE=count_ungated KINDS="event enable hold"
+
+# The proof must fail on the edit without REVISION, where read-data bit 9 takes revision B's value.
+metal-equivalence-bad-read: $(METAL_FLOW)/12_final.odb
+	@$(MAKE) --no-print-directory metal-equivalence-case CASE=revision_dropped KINDS="read"
+
+.PHONY: metal-equivalence-bad-read metal-equivalence-case
+metal-equivalence-case:
 	@mkdir -p $(REVISION_C)/cases
-	@perl tests/cases/metal_count_ungated.pl $(METAL_FLOW)/reports/metal_eco_nets.txt < $(METAL_FLOW)/12_final.v \
-	    > $(REVISION_C)/cases/count_ungated.v
-	@if $(MAKE) --no-print-directory metal-equivalence METAL_PROVED_NETLIST=$(REVISION_C)/cases/count_ungated.v \
-	    METAL_EQUIVALENCE=$(REVISION_C)/cases/equivalence > $(REVISION_C)/cases/equivalence.log 2>&1; then \
-	    cat $(REVISION_C)/cases/equivalence.log; echo "metal-equivalence-bad: the proof passed an ungated count"; exit 1; fi
-	@grep -E 'Verdict|equivalence: exit' $(REVISION_C)/cases/equivalence.log
-	@echo "metal-equivalence-bad: the proof failed as it must"
+	@perl tests/cases/metal_patch_undone.pl $(METAL_FLOW)/reports/metal_eco_nets.txt $(KINDS) < $(METAL_FLOW)/12_final.v \
+	    > $(REVISION_C)/cases/$(CASE).v
+	@if $(MAKE) --no-print-directory metal-equivalence METAL_PROVED_NETLIST=$(REVISION_C)/cases/$(CASE).v \
+	    METAL_EQUIVALENCE=$(REVISION_C)/cases/equivalence_$(CASE) > $(REVISION_C)/cases/equivalence_$(CASE).log 2>&1; then \
+	    cat $(REVISION_C)/cases/equivalence_$(CASE).log; echo "metal-equivalence-bad: the proof passed $(CASE)"; exit 1; fi
+	@grep -E 'Verdict|equivalence: exit' $(REVISION_C)/cases/equivalence_$(CASE).log | cut -c1-300
+	@echo "metal-equivalence-bad: the proof failed on $(CASE) as it must"
 
 # Check that the edit left every cell of revision B, the outline, rows, pins and supply wiring as they were.
 metal-unchanged: $(METAL_FLOW)/12_final.odb
@@ -565,6 +581,13 @@ METAL_VIEW_CHECKS = $(ECO_VIEW_CHECKS)
 $(METAL_VIEW_CHECKS:%=metal-%): metal-%: $(METAL_FLOW)/milksnake.gds
 	@$(REVISION_C_VIEWS) $*
 .PHONY: $(METAL_VIEW_CHECKS:%=metal-%)
+
+# revision C's layout picture, with the patch's nets and taps drawn over the cells
+metal-layout-picture: $(METAL_FLOW)/12_final.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(METAL_FLOW)/12_final.def PICTURE=runs/milksnake_metal_layout.png \
+	    PICTURE_NETS="$$(awk 'NR > 1 { print $$1 }' $(METAL_FLOW)/reports/metal_eco_table.txt)" \
+	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
+.PHONY: metal-layout-picture
 
 # the whole sign-off of revision C
 metal-signoff: $(METAL_FLOW)/milksnake.gds

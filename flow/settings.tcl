@@ -115,3 +115,8 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 set routed_hold_margin 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal-only eco
+# A net whose pins span more than this runs between the logic and the spare gates.
+set metal_long_span 100.0
+set metal_long_layers Metal4-Metal5

@@ -29,15 +29,22 @@ def floorplan(path):
         # Keep the wiring of each supply net, and leave out the list of the pins it joins.
         special = sorted(re.sub(r"^- (\S+).*?\+ USE \w+", r"\1", net) for net in special)
     parts["supply wiring"] = special
+    # Each cell with its master, place and orientation, fill and taps included.
+    parts["cells"] = None if components is None else sorted(components)
     return parts
 
 
-start_path, final_path = sys.argv[1], sys.argv[2]
+arguments = sys.argv[1:]
+names = ["outline", "rows", "macros", "pins", "supply wiring"]
+if arguments[0] == "--cells":
+    arguments = arguments[1:]
+    names.append("cells")
+start_path, final_path = arguments
 print(f"comparing {final_path} with {start_path}")
 start = floorplan(start_path)
 final = floorplan(final_path)
 failures = 0
-for name in ("outline", "rows", "macros", "pins", "supply wiring"):
+for name in names:
     if not start[name] or not final[name]:
         print(f"FAIL {name}: missing from {start_path if not start[name] else final_path}")
         failures += 1
@@ -48,5 +55,5 @@ for name in ("outline", "rows", "macros", "pins", "supply wiring"):
     changed = sorted(set(start[name]) ^ set(final[name]))
     print(f"FAIL {name}: {len(changed)} items differ, first: {changed[0][:160]}")
     failures += 1
-print(f"{5 - failures} passed, {failures} failed")
+print(f"{len(names) - failures} passed, {failures} failed")
 sys.exit(1 if failures else 0)
