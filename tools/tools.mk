@@ -7,6 +7,9 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(NUM_THREADS) -no_splash -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 
+# floorplan check and its bad case, on a stage's DEF
+LAYOUT_CHECK = laypnr -threads $(NUM_THREADS) -no_splash -exit -no_init
+
 # Messages in a layout log that stop the flow: a constraint that names nothing, and an endpoint
 # that no constraint reaches.
 LAYOUT_FAILURES = \[WARNING STA-[0-9]+\] .*not found|unconstrained endpoint
