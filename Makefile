@@ -209,6 +209,8 @@ $(HANDOFF)/milksnake_%.sdc: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY))
 	$(call layout_stage,handoff_constraints,$(HANDOFF)/logs/constraints_$*.log,HANDOFF_DIR=$(HANDOFF) VIEW_DIR=$(VIEWS) VIEW_MODE=$*)
 
 # Measure the clock trees and the SRAM read-data loads at every corner and mode of the final layout.
+# The check runs in OpenROAD, because the layout tool's extraction reads more wire capacitance and moves
+# the figures (tools/README.rst).
 CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
 clock-tree-check: $(VIEWS)/12_final.odb
 	@mkdir -p $(CHECKS)
@@ -339,16 +341,15 @@ early: $(FLOW)/7_place.odb
 
 # floorplan and scan targets
 check-floorplan: $(FLOW)/7_place.odb
-	FLOORPLAN_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(FLOW)/7_place.def \
-	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(FLOW)/7_place.def $(LAYOUT_CHECK) scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with a pixel pin moved over a macro.
 check-floorplan-bad: $(FLOW)/7_place.odb
 	@mkdir -p $(BAD_CASE)
 	PLACED_DEF=$(FLOW)/7_place.def BAD_DEF=$(BAD_CASE)/pin_over_macro.def \
-	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init tests/cases/pin_over_macro.tcl > $(BAD_CASE)/pin_over_macro.log 2>&1
+	    $(LAYOUT_CHECK) tests/cases/pin_over_macro.tcl > $(BAD_CASE)/pin_over_macro.log 2>&1
 	@if FLOORPLAN_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(BAD_CASE)/pin_over_macro.def \
-	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/check_floorplan.tcl > $(BAD_CASE)/check.log 2>&1; then \
+	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(BAD_CASE)/check.log 2>&1; then \
 	    cat $(BAD_CASE)/check.log; echo "check-floorplan-bad: the check passed a pin over a macro"; exit 1; fi
 	@grep -E 'FAIL .*over a macro' $(BAD_CASE)/check.log
 	@echo "check-floorplan-bad: the check failed as it must"
