@@ -266,3 +266,79 @@ release 1.0 after its sign-off.
      - It runs as ``make bench-timing-shifts``, outside continuous
        integration.
      - run once at the release commit, recorded
+
+Revision C
+----------
+
+The section "Revision C: metal-only ECO" of the plan was read once by a
+reader who saw the requirements, the whole plan, the released project and
+revision B's routed layout, and who looked for ways in which the change
+could not be built, timed or signed off in the metal layers alone. A
+finding in release 1.1's tool use is listed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Revision B's patch stage compares nets over 65,536 random patterns.
+       Saturation changes the next state only at a count of 0xFFFF with an
+       event and no clear, about once in 175,000 patterns, so the stage
+       would most often find no change, and it refuses the carry and the
+       CONFIG select as taps. It also copies cones in masters that no spare
+       has, deletes the tie of each spare that it takes and runs repair,
+       each of which changes the base layers.
+     - serious
+     - Revision C's stage is a net-level script on nets found by query, with
+       no repair, resizing, placement or fill change, that fails if any
+       cell differs from revision B's. Its netlist is proved equal to the
+       synthesized revision C RTL before the GDS is written.
+     - ``make metal-equivalence`` and its two bad cases; sign-off's equiv,
+       rtl and frozen checks of revision C with base_layers kept and
+       metal_eco_cells at 0
+   * - M2
+     - The spares lie 550 to 750 um from the taps. A 600 um run is 80 to
+       100 fF, and at the slow corner o21ai_1 reaches 1.0 ns of transition
+       at 65 fF, a21oi_1 and nor2_1 near 78 fF and nand2_1 at 109 fF, while
+       inv_1 and mux2_1 drive 158 fF. No spare lies between the groups and
+       the logic.
+     - serious
+     - The plan gives the groups' true extents and distances. Every net
+       from a spare to the logic is driven by an inv_1 or a mux2_1 and
+       routed on Metal4 and Metal5, and the one tap driven by a nand2_1
+       (the carry) is recorded with its load.
+     - sign-off's electrical and slack checks on revision C; the table of
+       patch nets in ``runs/revision_c.rst``
+   * - M3
+     - design.json already lists twelve runs, the most that sign-off takes,
+       so a separate saturation run fails the design check. 65,535 errors
+       need at least 32 lines.
+     - serious
+     - The saturation test is chained onto the counters run, as revision
+       B's clamp test was chained onto the saturation run, and the bench
+       time is measured again.
+     - ``test=counters`` of revision C's bench, with the bench time in the
+       run record
+   * - M4
+     - FRAMING_ERROR's next state uses the gate that decodes the event for
+       count bit 0. Gating the event there changes FRAMING_ERROR in the
+       state of a full count with FRAMING_ERROR clear, which cannot be
+       reached but is not excluded by a register-by-register proof.
+     - minor
+     - Only the loads that reach count bits alone take the gated event.
+       The gate that both use keeps the raw event, and its count loads take
+       its output ORed with the full count.
+     - ``make metal-equivalence``
+   * - M5
+     - With CLAMP clear, revision C reads ERROR_COUNT 0xFFFF after 65,536
+       errors where revision A reads 0, and CONFIG 0x224 where revision A
+       reads 0x024. Revisions A and B both read REVISION 0.
+     - minor
+     - ``interface.rst`` states both differences. Revision C's bench checks
+       REVISION as 2, and revisions A and B keep their released benches.
+     - revision C's bench; revisions A and B's benches, unchanged

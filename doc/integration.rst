@@ -7,10 +7,10 @@ with its own power grid up to TopMetal1, and leaves TopMetal2 to the chip.
 Views
 -----
 
-``make handoff`` writes the views of both revisions, revision A's to
-``build/handoff/revision_a/`` and revision B's to
-``build/handoff/revision_b/``, and those of the 140 MHz grade to
-``build/handoff/grade_140/``, with the same file names. The mode SDCs
+``make handoff`` writes the views of the three revisions and the 140 MHz
+grade, each to a folder of its own with the same file names:
+``build/handoff/revision_a/``, ``revision_b/``, ``revision_c/`` and
+``grade_140/``. The mode SDCs
 refer to two register clock pins of the netlist for their port budgets,
 so read them with ``milksnake.v`` linked. The timing models carry no
 on-chip variation derate, so apply the chip's own.
@@ -57,9 +57,23 @@ the paths through the modulator, and in scan chain 4, which holds one flop
 more in revision B (533 against 532). A chip built for revision A takes
 revision B by swapping the views.
 
+Revision C is revision B's routed layout with a metal-only ECO: ERROR_COUNT
+saturates at 0xFFFF, and CONFIG[11:8] REVISION reads 2, against 0 in
+revisions A and B (``interface.rst``, Revisions). Its layout differs from
+revision B's in the metal and via layers from Metal1 to Metal5 alone: every
+cell, fill included, has the same master, place and orientation, and the
+clock tree, scan chains, pins, outline and TopMetal1 grid are revision B's.
+Seven spare gates of revision B now carry logic, and a few dozen nets near
+the counters, the AXI read path and the two spare groups are routed anew.
+The abstract, the pins and the supply pins are therefore the same as
+revision B's, and a chip built for revision B takes revision C by swapping
+the GDS, netlist, timing models and parasitics. Its views are in
+``build/handoff/revision_c/``.
+
 Revision A's views come from the flow (``make gds``), revision B's from the
-ECO stage on revision A's database (``make eco-gds``), through the same
-hand-off scripts. Both were signed off by the machine's sign-off command
+ECO stage on revision A's database (``make eco-gds``), revision C's from the
+metal-only ECO stage on revision B's (``make metal-gds``), through the same
+hand-off scripts. Each was signed off by the machine's sign-off command
 with the same limits (``runs/README.rst``). What those runs and the own
 checks do not judge is listed there and in the README: the abstract is
 checked only for its TopMetal1 pin widths, and the timing models were not

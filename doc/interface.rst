@@ -333,11 +333,13 @@ responds OKAY.
    * - 0x0028
      - ERROR_COUNT
      - RO
-     - [15:0] pairs with a framing error, wraps (0)
+     - [15:0] pairs with a framing error (0); wraps in revisions A and B,
+       holds at 0xFFFF in revision C
    * - 0x002C
      - CONFIG
      - RO
-     - [7:0] TEMPLATE_COUNT
+     - [7:0] TEMPLATE_COUNT (36); [11:8] REVISION, 2 in revision C and 0
+       in revisions A and B
    * - 0x0400 + 8t
      - TEMPLATE_PATTERN[t]
      - RW
@@ -369,6 +371,36 @@ ERROR_COUNT. A COUNTER_CLEAR write removes the events of every pair
 transferred before the edge that accepts its address, and the cleared
 counter counts every event from that edge on, on either phase of
 s_axi_aclk. FRAMING_ERROR is cleared and set with ERROR_COUNT.
+
+In revision C, ERROR_COUNT saturates. A pair with a framing error that
+arrives while the count is 0xFFFF leaves it at 0xFFFF, and FRAMING_ERROR is
+set by every framing error, at the full count too. COUNTER_CLEAR bit 2
+clears both, by the same rule as above, so an error on the edge that
+accepts the clear's address is removed, and one on the next edge counts.
+
+Revisions
+~~~~~~~~~
+
+Revision B adds CLAMP, and revision C adds the saturating ERROR_COUNT and
+REVISION to revision B. With CLAMP clear, revisions B and C behave as
+revision A does, except in two places, in revision C alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - revisions A and B read
+     - revision C reads
+   * - 65,536 framing errors since the last clear
+     - ERROR_COUNT 0 (the count has wrapped)
+     - ERROR_COUNT 0xFFFF
+   * - any time
+     - CONFIG 0x024
+     - CONFIG 0x224
+
+REVISION identifies a metal revision. Revisions A and B both read 0, so
+software tells them apart by writing CLAMP and reading it back (it reads 0
+in revision A).
 
 Table access
 ~~~~~~~~~~~~

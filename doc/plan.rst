@@ -694,6 +694,152 @@ power grid and pins stay as they are, and ``make eco-unchanged`` compares
 them with revision A. The patch gates did not use the spare gates, which
 global placement had spread over 500 um, too far for the loop's timing.
 
+Revision C: metal-only ECO
+--------------------------
+
+Revision C is revision B with two changes in the AXI-visible logic:
+ERROR_COUNT saturates at 0xFFFF, and CONFIG[11:8] REVISION reads 2
+(``interface.rst``, Counters and Revisions). Every mask below Metal1 of
+revision B is taken as made, so the change goes into the metal and via
+layers alone. Each cell of revision B's routed layout keeps its master,
+place and orientation, fill, taps and the spares' tie cells included. The
+clock tree, the scan chains, the pins and the TopMetal1 grid stay as they
+are, because neither change needs a register.
+
+Spare gates
+~~~~~~~~~~~
+
+Revision A placed 42 spare cells in each of two groups, each gate with its
+own tie cell, and revision B took one flop. The inventory below was read
+from revision B's routed layout by the ECO stage
+(``reports/metal_spares.txt``). The count's taps lie around (920.6, 573.5)
+um and the read path's around (1,235.4, 585.3) um, and the distances are
+Manhattan, from cell centre to that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - place (um)
+     - to the count's taps (um)
+     - to the read path's taps (um)
+   * - modulator
+     - 8 nand2, 8 nor2, 6 inv, 4 each of mux2, xor2, a21oi and o21ai
+     - x 803 to 888, y 13 to 96
+     - 550 to 654 (mux2 556 to 587)
+     - 877 to 981
+   * - register file
+     - the same
+     - x 1,538 to 1,885, y 334 to 1,098
+     - 768 to 1,489
+     - 442 to 1,163 (a21oi 475 to 534)
+
+All gates are of drive 1. No spare lies between a group and the logic, so
+every net that joins the two is a single wire of 450 to 750 um that a
+drive-1 cell drives alone. At the slow corner, with an input slew of
+0.33 ns, the limit of 1.0 ns of transition is reached at these loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - load at 1.0 ns (fF)
+   * - sg13g2_inv_1, sg13g2_mux2_1, sg13g2_sdfrbpq_1 (Q), sg13g2_dlygate4sd2_1
+     - 158 (rising)
+   * - sg13g2_nand2_1
+     - 109 (falling)
+   * - sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_xnor2_1
+     - 75 to 78 (rising)
+   * - sg13g2_o21ai_1
+     - 65 (rising)
+
+With the platform's wire values (Metal4 0.166 fF/um, Metal5 0.086 fF/um), a
+600 um run that is mostly north-south on Metal4 carries 80 to 100 fF with
+its vias and pins. Every net that leaves a spare group for the logic is
+therefore driven by an inv_1 or a mux2_1, and a tap that the logic drives
+toward the spares is taken at a register output, an inverter, a delay cell
+or, for the carry, a nand2_1, whose 63 fF on the routed layout is within
+its 109 fF. A mux2 with its select on the decision serves as an AND or an
+OR: with A1 on its own tie net, it passes A0 unless the select is high.
+
+Taps and patch
+~~~~~~~~~~~~~~
+
+The ECO stage (``flow/metal_eco.tcl``, ``make metal-eco``) finds every tap
+by query, from the registers' RTL names and the cells' Liberty functions,
+and stops if a tap is not what it expects:
+
+- the carry: among the inputs of the gates on count bit 15, the net that is
+  low exactly when bits 0 to 14 are all set, checked on 80 counts by the
+  Liberty functions of its cone;
+- the event's loads: each load of the event register's output is sorted by
+  the registers that it reaches. Those that reach only count bits move to
+  the gated event. One gate serves the count and FRAMING_ERROR: its output
+  must read 1 while the event is low, so its gated form is that output ORed
+  with the full count. Its count loads take that form, the inverter among
+  them from the tap after it (the count enable), and FRAMING_ERROR keeps
+  the raw event;
+- the CONFIG select: the net, after its last buffer, that reaches only the
+  capture registers of read-data bits 2 and 5 (CONFIG's set bits), on an
+  AND input of an a21oi in bit 5, together with the AND's other input, which
+  qualifies it with the register read;
+- the read-data bit 9 path: the data input of its capture register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch net
+     - driver (spare)
+     - function
+     - loads
+   * - eco_count_top_low
+     - inv_1 (modulator)
+     - not count[15]
+     - the full gate
+   * - eco_count_full
+     - nor2_1 (modulator)
+     - count[15] and the carry of bits 0 to 14
+     - both muxes' selects
+   * - eco_count_event
+     - mux2_1 (modulator)
+     - the event, 0 when full
+     - the 5 event loads of the count bits
+   * - eco_count_enable
+     - mux2_1 (modulator)
+     - the count enable, 0 when full
+     - the 7 loads of the count enable
+   * - eco_count_hold
+     - inv_1 (modulator)
+     - the inverse of eco_count_enable
+     - the 2 other count loads of the gate that the flag shares
+   * - eco_revision_low
+     - a21oi_1 (register file)
+     - not (read data bit 9, or the qualified CONFIG select)
+     - the inverter below
+   * - eco_revision_read
+     - inv_1 (register file)
+     - read data bit 9 with REVISION
+     - the capture register of bit 9
+
+Seven spare gates are taken, five from the modulator group and two from the
+register-file group, each the free spare of its master nearest the taps.
+Their inputs are freed from the tie nets, whose tie cells stay, and the
+muxes' A1 inputs stay on theirs. Only the touched nets are routed again,
+by an incremental global route and the router, with every net that spans
+more than 100 um kept to Metal4 and Metal5 apart from the ways into its
+pins, and antenna violations cured by metal alone. No repair, resizing,
+placement or fill step runs, and the stage compares every cell with
+revision B's and fails on any difference. The written netlist is then
+proved equal to the synthesized revision C RTL (``make metal-equivalence``)
+before the GDS is written.
+
+Should a net of a later metal change miss its transition or timing from the
+spares that exist, the next base-layer revision needs spares at the logic
+that changes rather than beside the register file and the modulator alone:
+a few inv_1 and mux2_1 cells, or buffers, every 300 um along the paths
+between the groups, so that a long net can be split.
+
 Verification
 ------------
 
@@ -711,12 +857,17 @@ Sign-off
 --------
 
 The machine's ``signoff`` command, configured in ``signoff/milksnake.toml``
-for revision A and ``signoff/milksnake_eco.toml`` for revision B, both with
-the locked limits, is the design's sign-off. Revision B's configuration
-also freezes revision A's clock tree, pins, outline, ports and TopMetal1,
-and holds the ECO to 300 cells added or moved. ``make signoff`` rebuilds
-both revisions from a clean checkout to GDS, runs each sign-off whole, then
-the project's own checks of what it does not measure:
+for revision A, ``signoff/milksnake_eco.toml`` for revision B,
+``signoff/milksnake_metal.toml`` for revision C and
+``signoff/milksnake_140.toml`` for the 140 MHz grade, each with the locked
+limits, is the design's sign-off. Revision B's configuration also freezes
+revision A's clock tree, pins, outline, ports and TopMetal1, and holds the
+ECO to 300 cells added or moved. Revision C's freezes revision B's base
+layers (every cell in its place, fill included), clock tree, pins, outline,
+ports and TopMetal1, and holds cells added, removed, resized and moved to
+0. ``make signoff`` rebuilds all four from a clean checkout to GDS, prints
+the md5 of their final DEFs, runs each sign-off whole, then the project's
+own checks of what it does not measure:
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +898,10 @@ together with ``eco-unchanged`` (outline, rows, macros, pins and supply
 wiring equal to revision A's) and ``eco-equivalence`` (the ECO netlist
 proved equal to the patched RTL, with scan held off). Each has a ``-bad``
 target that runs it on a broken input from ``tests/cases/`` and fails
-unless the check fails. The design is flat, with
+unless the check fails. On revision C they run as ``metal-clock-tree-check``
+and so on, with ``metal-unchanged`` (every cell too equal to revision B's)
+and ``metal-equivalence``, whose bad cases undo the count gating and the
+REVISION patch. The design is flat, with
 no hardened partition, so there is no flat timing across a hierarchy to
 check: sign-off's own timing is already flat.
 
@@ -759,7 +913,8 @@ The RTL is frozen at commit 209d123. The whole sign-off run on its layout
 of its lines and 98.9% of its branches. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and is named in
 the commit that makes it. Revision B changes the RTL only through
-``eco/revision_b.patch``, applied to a copy.
+``eco/revision_b.patch``, and revision C through ``eco/revision_c.patch``
+on top of it, each applied to a copy.
 
 Netlist freeze
 --------------

@@ -340,6 +340,26 @@ foreach inst [$block getInsts] {
     dict lappend spares [[$inst getMaster] getName] $inst
 }
 
+# Write the spare inventory with each gate's distance to the counter's and the read path's taps.
+set counter_point [mean_point [lmap iterm [concat $event_loads $enable_loads [list [driver_of $carry_net]]] {
+    centre [$iterm getInst]
+}]]
+set config_point [mean_point [list [centre [$select_pin getInst]] [centre [[driver_of $select_net] getInst]] \
+    [centre $capture_9]]]
+set out [open $reports/metal_spares.txt w]
+puts $out [format "%-30s %-16s %8s %8s %9s %9s" spare master x y "to count" "to read"]
+foreach master [lsort [dict keys $spares]] {
+    foreach spare [dict get $spares $master] {
+        lassign [centre $spare] x y
+        puts $out [format "%-30s %-16s %8.1f %8.1f %9.0f %9.0f" [$spare getName] $master [microns $x] [microns $y] \
+            [microns [distance [list $x $y] $counter_point]] [microns [distance [list $x $y] $config_point]]]
+    }
+}
+puts $out [format "taps of the count at (%.1f, %.1f) um, of the read path at (%.1f, %.1f) um" \
+    [microns [lindex $counter_point 0]] [microns [lindex $counter_point 1]] \
+    [microns [lindex $config_point 0]] [microns [lindex $config_point 1]]]
+close $out
+
 # Take the free spare of a master nearest a point.
 proc take_spare {master point} {
     global spares
@@ -393,9 +413,6 @@ proc patch_net {name} {
 
 # Gate the count's event where the count is full. The gates sit on the spares nearest the counter's
 # taps, and each net that runs back to the counter leaves a mux2 or an inverter.
-set counter_point [mean_point [lmap iterm [concat $event_loads $enable_loads [list [driver_of $carry_net]]] {
-    centre [$iterm getInst]
-}]]
 set event_mux [take_spare sg13g2_mux2_1 $counter_point]
 set enable_mux [take_spare sg13g2_mux2_1 [centre $event_mux]]
 set top_inverter [take_spare sg13g2_inv_1 [centre $event_mux]]
@@ -438,8 +455,6 @@ foreach load $common_count_loads {
 }
 
 # OR the CONFIG select into read-data bit 9 for REVISION 2, on the spares nearest the read path's taps.
-set config_point [mean_point [list [centre [$select_pin getInst]] [centre [[driver_of $select_net] getInst]] \
-    [centre $capture_9]]]
 set revision_gate [take_spare sg13g2_a21oi_1 $config_point]
 set revision_inverter [take_spare sg13g2_inv_1 [centre $revision_gate]]
 set revision_low [patch_net eco_revision_low]
