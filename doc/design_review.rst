@@ -342,3 +342,16 @@ finding in release 1.1's tool use is listed with them.
      - ``interface.rst`` states both differences. Revision C's bench checks
        REVISION as 2, and revisions A and B keep their released benches.
      - revision C's bench; revisions A and B's benches, unchanged
+   * - B4
+     - The floorplan check, the clock-tree check and the pictures ran in
+       OpenROAD, where the layout tool is to serve every step that it can.
+     - minor
+     - The floorplan check and the script that writes its bad case run in
+       the layout tool, through the tools include. Run there, the
+       clock-tree check read other figures on the same layouts (1.934
+       against 1.913 ns of insertion on revision A), from the layout tool's
+       extraction, so it stays in OpenROAD, with that run recorded in
+       ``tools/README.rst``. Pictures stay in OpenROAD.
+     - ``check-floorplan`` and its bad case on revision A and the grade,
+       with the same lines as before; the clock-tree figures of all four
+       layouts in the run record
