@@ -301,7 +301,7 @@ layout-picture: $(FLOW)/12_final.odb
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
     reset-check reset-check-bad gds-check gds-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
-METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read \
+METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read metal-bench-bad \
     $(METAL_VIEW_CHECKS:%=metal-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
@@ -511,6 +511,25 @@ revision-c-synth: $(REVISION_C)/design.json
 metal-bench: $(REVISION_C)/design.json
 	signoff run signoff/milksnake_metal.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(REVISION_C)/bench
+
+# Revision C's bench must fail on revision B's RTL, in the counters run's saturation test and in the REVISION
+# check.
+.PHONY: metal-bench-bad
+metal-bench-bad: $(REVISION_C)/design.json
+	@mkdir -p $(REVISION_C)/cases
+	@jq --slurpfile rtl $(REVISION_B)/design.json '.files = $$rtl[0].files' $(REVISION_C)/design.json \
+	    > $(REVISION_C)/cases/bench_on_revision_b.json
+	@sed 's|^design = .*|design = "$(REVISION_C)/cases/bench_on_revision_b.json"|' signoff/milksnake_metal.toml \
+	    > $(REVISION_C)/cases/bench_on_revision_b.toml
+	@if signoff run $(REVISION_C)/cases/bench_on_revision_b.toml -j $(NUM_THREADS) --only design,bench \
+	    --out $(REVISION_C)/cases/bench > $(REVISION_C)/cases/bench.log 2>&1; then \
+	    cat $(REVISION_C)/cases/bench.log; echo "metal-bench-bad: the bench passed revision B's RTL"; exit 1; fi
+	@grep -E '^FAIL +bench' $(REVISION_C)/cases/bench.log
+	@grep -h 'BENCH FAIL.*ERROR_COUNT' $(REVISION_C)/cases/bench/bench/run.test=counters,*then=error_saturation.log \
+	    || { echo "metal-bench-bad: the saturation test did not fail"; exit 1; }
+	@grep -h 'BENCH FAIL.*REVISION' $(REVISION_C)/cases/bench/bench/run.test=counters,*then=error_saturation.log \
+	    || { echo "metal-bench-bad: the REVISION check did not fail"; exit 1; }
+	@echo "metal-bench-bad: the bench failed as it must"
 
 # Revision C metal-only ECO
 # The stage edits revision B's routed database by query, on spare gates and metal alone, and writes its
