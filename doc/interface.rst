@@ -376,7 +376,8 @@ In revision C, ERROR_COUNT saturates. A pair with a framing error that
 arrives while the count is 0xFFFF leaves it at 0xFFFF, and FRAMING_ERROR is
 set by every framing error, at the full count too. COUNTER_CLEAR bit 2
 clears both, by the same rule as above, so an error on the edge that
-accepts the clear's address is removed, and one on the next edge counts.
+accepts the clear's address counts, and one on the edge before it is
+removed.
 
 Revisions
 ~~~~~~~~~

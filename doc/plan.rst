@@ -822,8 +822,12 @@ and stops if a tap is not what it expects:
      - read data bit 9 with REVISION
      - the capture register of bit 9
 
-Seven spare gates are taken, five from the modulator group and two from the
-register-file group, each the free spare of its master nearest the taps.
+No cell is added. Every function of the patch maps onto a spare master
+(an inverter, a NOR, two muxes and an AOI), a mux with its A1 input on its
+own tie net gives the AND with a constant, and neither change needs a
+register, so the base layers can stay as they are. Seven spare gates are
+taken, five from the modulator group and two from the register-file
+group, each the free spare of its master nearest the taps.
 Their inputs are freed from the tie nets, whose tie cells stay, and the
 muxes' A1 inputs stay on theirs. Only the touched nets are routed again,
 by an incremental global route and the router, with every net that spans
@@ -833,6 +837,12 @@ placement or fill step runs, and the stage compares every cell with
 revision B's and fails on any difference. The written netlist is then
 proved equal to the synthesized revision C RTL (``make metal-equivalence``)
 before the GDS is written.
+
+The reference model holds the image path alone, with no counters or
+registers, so revision C has no model patch. Its bench
+(``eco/revision_c_bench.patch``) expects REVISION 2 and the saturating
+count, and chains the saturation test onto the counters run, because the
+bench already has the twelve runs that sign-off allows.
 
 Should a net of a later metal change miss its transition or timing from the
 spares that exist, the next base-layer revision needs spares at the logic

@@ -237,8 +237,25 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0, 0 and 2 edges over reduced capacity
      - 0 and 0
      - 540,980, 542,244 and 545,697
+   * - `metal-1 <revision_c.rst>`_
+     - revision C, metal-only ECO on revision B's routed layout, flow's extraction
+     - 0.410
+     - 0
+     - 0.078
+     - incremental, touched nets only
+     - 0
+     - 542,244
+   * - `signoff-9 <revision_c.rst>`_
+     - whole sign-off of revision C (metal-1), SIGNOFF PASS, recorded
+     - 0.234
+     - 0
+     - 0.054
+     -
+     - 0 and 0
+     - 542,244
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
 in about 200 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows the
-140 MHz grade of signoff-140.
+140 MHz grade of signoff-140. ``milksnake_metal_layout.png`` shows revision C of metal-1 with only the
+patch's nets and taps drawn over the cells: Metal4 north-south, Metal5 east-west.

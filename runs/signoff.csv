@@ -53,3 +53,21 @@ milksnake_eco,setup_slack_ns,0.23531
 milksnake_eco,synth_cells,22875
 milksnake_eco,timed_endpoints,24445
 milksnake_eco,wire_length_um,2.08818e+06
+milksnake_metal,bench_latency_cycles,16
+milksnake_metal,bench_line_cycles,2050
+milksnake_metal,bench_stream_end_ns,633660
+milksnake_metal,bench_stream_start_ns,355544
+milksnake_metal,cell_area_um2,542244
+milksnake_metal,core_area_um2,2.92625e+06
+milksnake_metal,die_area_um2,3.00303e+06
+milksnake_metal,excepted_endpoints,4788
+milksnake_metal,exceptions,7
+milksnake_metal,hold_slack_ns,0.053731
+milksnake_metal,max_delays_ns,48.474
+milksnake_metal,metal_eco_cells,0
+milksnake_metal,period_ns,8.474
+milksnake_metal,power_mw,24.1114
+milksnake_metal,setup_slack_ns,0.234355
+milksnake_metal,synth_cells,22854
+milksnake_metal,timed_endpoints,24445
+milksnake_metal,wire_length_um,2.0945e+06
