@@ -65,9 +65,10 @@ cell, fill included, has the same master, place and orientation, and the
 clock tree, scan chains, pins, outline and TopMetal1 grid are revision B's.
 Seven spare gates of revision B now carry logic, and a few dozen nets near
 the counters, the AXI read path and the two spare groups are routed anew.
-The abstract, the pins and the supply pins are therefore the same as
-revision B's, and a chip built for revision B takes revision C by swapping
-the GDS, netlist, timing models and parasitics. Its views are in
+Its abstract is byte for byte revision B's, and a chip built for
+revision B takes revision C by swapping the other views. The mode SDCs
+may name another reference register for the port budgets, because the
+rerouted nets move the clock arrivals by a picosecond or so. Its views are in
 ``build/handoff/revision_c/``.
 
 Revision A's views come from the flow (``make gds``), revision B's from the

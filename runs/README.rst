@@ -253,6 +253,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      -
      - 0 and 0
      - 542,244
+   * - `signoff-10 and release-4 <release_1_2.rst>`_
+     - clean rebuild and release runs of revisions A, B, C and the grade at ba1ce55, release 1.2
+     - 1.068, 0.235, 0.234 and 0.101
+     - 0
+     - 0.076, 0.054, 0.054 and 0.067
+     - 0, 0, incremental and 2 edges over reduced capacity
+     - 0 and 0
+     - 540,980, 542,244, 542,244 and 545,697
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

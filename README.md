@@ -29,7 +29,9 @@ and signoff-5, recorded in `runs/signoff.csv`, on the layouts that commit
 ffd1896 and the release 1.0 commit df9e3cd rebuild byte for byte
 (signoff-6, signoff-7). Figures for revision C come from its whole
 sign-off signoff-9 (`runs/revision_c.rst`, recorded in `runs/signoff.csv`)
-on the layout of metal-1, with the code of commit 03f4cc2. Figures for the 140 MHz grade come from its whole
+on the layout of metal-1, with the code of commit 03f4cc2, which the
+release 1.2 commit ba1ce55 rebuilds byte for byte (signoff-10). Figures
+for the 140 MHz grade come from its whole
 sign-off, signoff-140 (`runs/grade_140.rst`, recorded in
 `runs/signoff.csv`), at commit ce2de10. Slack is sign-off's, with its own
 extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
@@ -81,15 +83,16 @@ centre:
 
 ## Status
 
-Release 1.1 is commit f638103: revisions A and B and the 140 MHz grade,
-each with SIGNOFF PASS from a clean checkout (signoff-8,
-`runs/release_1_1.rst`). Revision C passed its whole sign-off, SIGNOFF
-PASS with the record (signoff-9, `runs/revision_c.rst`), on the code of
-commit 03f4cc2, whose later commits change only documents and run
-records, and every own check on its layout passes with its bad case
-failing. Revisions A and B and the grade rebuild byte for byte (the md5 of
-their final DEFs is unchanged). The clean rebuild and release runs of all
-four configurations, release 1.2, come next.
+Release 1.2 is commit ba1ce55. It adds revision C to release 1.1
+(f638103), whose revisions A and B and grade it rebuilds byte for byte
+(the md5 of their final DEFs is unchanged). From a clean checkout of
+ba1ce55, beside the locked limits, `make signoff` rebuilt all four
+configurations and gave SIGNOFF PASS on revisions A, B and C and the
+grade, with all 45 own checks passing and each bad case failing
+(signoff-10, `runs/release_1_2.rst`). `signoff run --release` passed on
+all four configurations (release-4), and `make handoff` wrote all four
+sets of views. Continuous integration passed at ba1ce55. The commits after
+ba1ce55 change only documents and run records.
 
 Closed:
 
@@ -131,7 +134,7 @@ Open and weak points:
   capacity (revision A has none); detailed routing is clean.
 - Mutant survivors, each with no design change: `access_write` in the AXI
   slave is never reset (it is always written before it is read), in
-  revision A, revision B and the grade; on revision B also
+  revisions A, B and C and the grade; on revision B also
   `join_edge_zero_q` without reset, which reloads every cycle and is read
   only on valid pixels, and whose no-effect proof ends in some runs only.
 - The ECO leaves the modulator loop 0.235 ns of setup slack at sign-off,
@@ -152,6 +155,9 @@ Open and weak points:
   (stream control, line buffer tags, resets of a few registers); seed 5
   caught 25 of 30, under the bar of 26. The common bench is locked, and no
   test was added for them.
+- Continuous integration took 24.5 minutes at ba1ce55, over the 20 aimed
+  at; the bench, coverage and mutant checks of the three revisions take
+  most of it.
 - The static IR drop (0.099% at 118 MHz, 0.136% for the grade) assumes both
   rails fed over the whole length of every TopMetal1 strap. The integration
   notes give the TopMetal2 strap pitch (100 um) that the grid assumes, but
