@@ -25,10 +25,8 @@ C's that of metal-1 and signoff-9. The 49 are the four sign-offs and 45 own chec
 failing as it must. Revision C's own checks in that run::
 
    metal-unchanged-bad: the check failed as it must
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
    equivalence: exit 2 after 283 s
    metal-equivalence-bad: the proof failed on count_ungated as it must
-   Verdict: NOT-EQUIVALENT (exit 1)
    equivalence: exit 1 after 15 s
    metal-equivalence-bad: the proof failed on revision_dropped as it must
    metal-bench-bad: the bench failed as it must
@@ -36,8 +34,10 @@ failing as it must. Revision C's own checks in that run::
    func slow axi_clk: 3320 clock pins on 597 nets, worst slew 0.175 ns against 0.200 ns
    func slow: 544 SRAM read-data nets (0 pins open), worst load 32.86 fF against 64.00 fF
 
-The proof of revision C's netlist (``make metal-equivalence``) ran before its GDS was written, as the
-GDS target asks.
+The case with the count gating undone ends without an answer (exit 2), because its difference lies
+65,536 events from reset, and the case with REVISION undone is found not equivalent (exit 1). The
+proof of revision C's netlist itself (``make metal-equivalence``) ran before its GDS was written, as
+the GDS target asks.
 
 Once the four GDS files stood, ``signoff run CONFIG -j 4 --release`` ran on each configuration in the
 same clone, one after the other, beside ``make signoff``::
