@@ -213,7 +213,7 @@ $(HANDOFF)/milksnake_%.sdc: $(call stamp,$(subst /,_,$(HANDOFF)),$(HANDOFF_KEY))
 # the figures (tools/README.rst).
 CLOCK_TREE_LIMITS ?= scripts/clock_tree_limits.tcl
 clock-tree-check: $(VIEWS)/12_final.odb
-	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory clock-tree-extraction
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
 	    MODE=$$mode MODE_SDC=constraints/$${mode}$(MODE_SDC_SUFFIX).sdc CORNER=$$corner FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef LIMITS=$(CLOCK_TREE_LIMITS) \
@@ -222,6 +222,37 @@ clock-tree-check: $(VIEWS)/12_final.odb
 	    grep -E '^(PASS|FAIL)|sinks|slew|load|parasitics' $(CHECKS)/clock_tree_$${mode}_$$corner.log; \
 	done; done; \
 	[ $$failed -eq 0 ] || { echo "clock-tree-check: failed"; exit 1; }
+
+# The check's extraction at nominal RC, keyed like the flow's stages to content: the DEF, the views that
+# the extraction reads, its script and the tool's version. The key is computed when the target runs, as
+# the DEF may have been rebuilt in the same make, and the SPEF and its scaled copies are made again
+# whenever it differs from the key written beside them.
+EXTRACTION_VIEWS = $(LEF_VIEWS) $(PLATFORM)/rcx_patterns.rules scripts/clock_tree_extract.tcl flow/settings.tcl
+.PHONY: clock-tree-extraction clock-tree-extraction-stale
+clock-tree-extraction:
+	@mkdir -p $(CHECKS)
+	@key=$$( { sha256sum < $(VIEWS)/12_final.def && cat $(EXTRACTION_VIEWS) | sha256sum \
+	    && openroad -version && sha256sum < "$$(readlink -f "$$(command -v openroad)")"; } \
+	    | sha256sum | cut -c1-32 ) || { echo "clock-tree-extraction: no key for $(VIEWS)/12_final.def"; exit 1; }; \
+	if [ -f $(CHECKS)/milksnake.spef ] && [ "$$(cat $(CHECKS)/milksnake.spef.key 2>/dev/null)" = "$$key" ]; then \
+	    echo "clock-tree-extraction: $(CHECKS)/milksnake.spef is the extraction of $(VIEWS)/12_final.def (key $$key)"; \
+	else \
+	    rm -f $(CHECKS)/milksnake.spef.key $(CHECKS)/milksnake.spef $(CHECKS)/milksnake_slow.spef \
+	        $(CHECKS)/milksnake_typ.spef $(CHECKS)/milksnake_fast.spef; \
+	    FINAL_DEF=$(VIEWS)/12_final.def SPEF=$(CHECKS)/milksnake.spef \
+	        openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/clock_tree_extract.tcl \
+	        > $(CHECKS)/clock_tree_extraction.log 2>&1 \
+	        || { tail -20 $(CHECKS)/clock_tree_extraction.log; echo "clock-tree-extraction: failed"; exit 1; }; \
+	    [ -s $(CHECKS)/milksnake.spef ] || { echo "clock-tree-extraction: no SPEF written"; exit 1; }; \
+	    echo "$$key" > $(CHECKS)/milksnake.spef.key; \
+	    echo "clock-tree-extraction: extracted $(VIEWS)/12_final.def (key $$key)"; \
+	fi
+
+# A stale SPEF beside a changed DEF must be extracted again, whatever the dates, and an unchanged DEF
+# with a new date must not be (tests/cases/stale_extraction.sh).
+clock-tree-extraction-stale: $(VIEWS)/12_final.odb
+	OUT=$(BAD_CASE)/stale_extraction DEF=$(VIEWS)/12_final.def NUM_THREADS=$(NUM_THREADS) \
+	    sh tests/cases/stale_extraction.sh
 
 # The check must fail on limits that the trees and the read-data nets cannot meet, on each limit.
 clock-tree-check-bad: $(VIEWS)/12_final.odb
@@ -298,8 +329,8 @@ layout-picture: $(FLOW)/12_final.odb
 
 # Rebuild revisions A, B and C and the 140 MHz grade from the sources, run each whole sign-off and then the
 # project's own checks. The experiments under exp/ stay.
-OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
-    reset-check reset-check-bad gds-check gds-check-bad
+OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad clock-tree-extraction-stale \
+    scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
 METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read metal-bench-bad \
     $(METAL_VIEW_CHECKS:%=metal-%)

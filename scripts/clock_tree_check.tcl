@@ -38,18 +38,19 @@ foreach master $macro_masters {
 }
 read_def $layout_def
 
-# Extract once at nominal RC for all corners and modes, and again only when the layout is newer.
-if {![file exists $parasitics] || [file mtime $parasitics] < [file mtime $layout_def]} {
-    puts "extracting $layout_def"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $parasitics
+# The extraction at nominal RC is make clock-tree-extraction's (scripts/clock_tree_extract.tcl), keyed to the
+# content of the DEF, the views and the tool.
+if {![file exists $parasitics]} {
+    puts "FAIL $mode $corner: no extraction $parasitics"
+    exit 1
 }
 
 # Scale the wire capacitance to the corner by the SPEF's capacitance unit, as sign-off does. Its slow and
 # fast corners take the spread of the kit's max and min rules on the capacitance alone, and keep the
 # resistance nominal.
 set corner_parasitics [file rootname $parasitics]_$corner.spef
-if {![file exists $corner_parasitics] || [file mtime $corner_parasitics] < [file mtime $parasitics]} {
+# The scaled copies go with the extraction: make clock-tree-extraction removes them when it extracts again.
+if {![file exists $corner_parasitics]} {
     set handle [open $parasitics]
     set text [read $handle]
     close $handle
