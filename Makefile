@@ -322,6 +322,39 @@ gds-check-bad: $(VIEW_GDS) $(ABSTRACT)
 	done < $(BAD_CASE)/topmetal1_narrow.txt
 	@echo "gds-check-bad: the check failed as it must"
 
+# Feed points of the static IR drop: the crossings of the chip's TopMetal2 straps with the block's TopMetal1
+# straps, placed worst within the integration notes' pitch (scripts/feed_points.tcl). FEED is generated
+# from the final DEF, committed, and included by the configuration.
+FEED ?= signoff/feed/milksnake.toml
+.PHONY: feed-points feed-points-check feed-points-check-bad
+feed-points: $(VIEWS)/12_final.odb
+	@mkdir -p $(dir $(FEED))
+	FINAL_DEF=$(VIEWS)/12_final.def OUTPUT=$(FEED) openroad -no_splash -exit -no_init scripts/feed_points.tcl \
+	    | grep -E '^(VDD|VSS|wrote|FAIL)'
+
+# The committed feed points must be those that the final layout gives.
+FEED_CHECK_INPUT ?= $(FEED)
+feed-points-check: $(VIEWS)/12_final.odb
+	@mkdir -p $(CHECKS)
+	@FINAL_DEF=$(VIEWS)/12_final.def OUTPUT=$(CHECKS)/feed_points.toml \
+	    openroad -no_splash -exit -no_init scripts/feed_points.tcl > $(CHECKS)/feed_points.log 2>&1 \
+	    || { cat $(CHECKS)/feed_points.log; echo "FAIL: the feed points of $(VIEWS)/12_final.def were not written"; exit 1; }
+	@grep -E '^(VDD|VSS):' $(CHECKS)/feed_points.log | cut -c1-60
+	@if diff $(FEED_CHECK_INPUT) $(CHECKS)/feed_points.toml > $(CHECKS)/feed_points.diff; then \
+	    echo "PASS: $(FEED_CHECK_INPUT) holds the $$(grep -c "^ *\[\"TopMetal1\"" $(CHECKS)/feed_points.toml) feed points of $(VIEWS)/12_final.def"; \
+	else head -5 $(CHECKS)/feed_points.diff; \
+	    echo "FAIL: $(FEED_CHECK_INPUT) differs from the feed points of $(VIEWS)/12_final.def"; exit 1; fi
+
+# The check must fail on a copy with one feed point moved 10 um north.
+feed-points-check-bad: $(VIEWS)/12_final.odb
+	@mkdir -p $(BAD_CASE)
+	@perl tests/cases/feed_point_moved.pl < $(FEED) > $(BAD_CASE)/feed_point_moved.toml
+	@if $(MAKE) --no-print-directory feed-points-check FEED_CHECK_INPUT=$(BAD_CASE)/feed_point_moved.toml CHECKS=$(BAD_CASE) \
+	    > $(BAD_CASE)/feed_points_check.log 2>&1; then \
+	    cat $(BAD_CASE)/feed_points_check.log; echo "feed-points-check-bad: the check passed a moved feed point"; exit 1; fi
+	@grep '^FAIL' $(BAD_CASE)/feed_points_check.log
+	@echo "feed-points-check-bad: the check failed as it must"
+
 # layout picture of the routed design
 layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
@@ -330,7 +363,7 @@ layout-picture: $(FLOW)/12_final.odb
 # Rebuild revisions A, B and C and the 140 MHz grade from the sources, run each whole sign-off and then the
 # project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad clock-tree-extraction-stale \
-    scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad
+    scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad feed-points-check feed-points-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
 METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read metal-bench-bad \
     $(METAL_VIEW_CHECKS:%=metal-%)
@@ -487,7 +520,8 @@ eco-equivalence-bad: $(ECO_FLOW)/12_final.odb
 
 # Revision B's hand-off and own checks run the same rules on the ECO's layout.
 REVISION_B_VIEWS = $(MAKE) --no-print-directory VIEWS=$(ECO_FLOW) CHECKS=$(REVISION_B_BUILD)/checks \
-    BAD_CASE=$(REVISION_B_BUILD)/cases HANDOFF=$(HANDOFF_ROOT)/revision_b HANDOFF_BASE_KEY=$(ECO_GDS_KEY)
+    BAD_CASE=$(REVISION_B_BUILD)/cases HANDOFF=$(HANDOFF_ROOT)/revision_b HANDOFF_BASE_KEY=$(ECO_GDS_KEY) \
+    FEED=signoff/feed/milksnake_eco.toml
 
 # Check that the ECO left revision A's outline, rows, macros, pins and supply wiring as they were.
 eco-unchanged: $(ECO_FLOW)/12_final.odb
@@ -505,10 +539,10 @@ eco-unchanged-bad: $(ECO_FLOW)/12_final.odb
 
 # the own checks of the final layout, on revision B
 ECO_VIEW_CHECKS = clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad reset-check reset-check-bad \
-    gds-check gds-check-bad
-$(ECO_VIEW_CHECKS:%=eco-%): eco-%: $(ECO_FLOW)/milksnake.gds
+    gds-check gds-check-bad feed-points-check feed-points-check-bad
+$(ECO_VIEW_CHECKS:%=eco-%) eco-feed-points: eco-%: $(ECO_FLOW)/milksnake.gds
 	@$(REVISION_B_VIEWS) $*
-.PHONY: eco-unchanged eco-unchanged-bad $(ECO_VIEW_CHECKS:%=eco-%)
+.PHONY: eco-unchanged eco-unchanged-bad $(ECO_VIEW_CHECKS:%=eco-%) eco-feed-points
 
 # the whole sign-off of revision B
 eco-signoff: $(ECO_FLOW)/milksnake.gds
@@ -627,11 +661,12 @@ metal-unchanged-bad: $(METAL_FLOW)/12_final.odb
 
 # Revision C's hand-off and own checks run the same rules on the edited layout.
 REVISION_C_VIEWS = $(MAKE) --no-print-directory VIEWS=$(METAL_FLOW) CHECKS=$(REVISION_C)/checks \
-    BAD_CASE=$(REVISION_C)/cases HANDOFF=$(HANDOFF_ROOT)/revision_c HANDOFF_BASE_KEY=$(METAL_GDS_KEY)
+    BAD_CASE=$(REVISION_C)/cases HANDOFF=$(HANDOFF_ROOT)/revision_c HANDOFF_BASE_KEY=$(METAL_GDS_KEY) \
+    FEED=signoff/feed/milksnake_metal.toml
 METAL_VIEW_CHECKS = $(ECO_VIEW_CHECKS)
-$(METAL_VIEW_CHECKS:%=metal-%): metal-%: $(METAL_FLOW)/milksnake.gds
+$(METAL_VIEW_CHECKS:%=metal-%) metal-feed-points: metal-%: $(METAL_FLOW)/milksnake.gds
 	@$(REVISION_C_VIEWS) $*
-.PHONY: $(METAL_VIEW_CHECKS:%=metal-%)
+.PHONY: $(METAL_VIEW_CHECKS:%=metal-%) metal-feed-points
 
 # revision C's layout picture, with the patch's nets and taps drawn over the cells
 metal-layout-picture: $(METAL_FLOW)/12_final.odb
@@ -651,9 +686,9 @@ metal-signoff: $(METAL_FLOW)/milksnake.gds
 GRADE_BUILD = build/grade_140
 GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE_SETTINGS=flow/grade_140.tcl \
     GRADE_SDC=constraints/milksnake_140.sdc MODE_SDC_SUFFIX=_140 CONFIG=signoff/milksnake_140.toml \
-    HANDOFF=$(HANDOFF_ROOT)/grade_140 LAYOUT_PICTURE=runs/milksnake_140_layout.png
+    HANDOFF=$(HANDOFF_ROOT)/grade_140 LAYOUT_PICTURE=runs/milksnake_140_layout.png FEED=signoff/feed/milksnake_140.toml
 GRADE_TARGETS = synth floorplan global-place place cts global-route route final gds equivalence early \
-    layout-picture handoff-views grade-design $(OWN_CHECKS)
+    layout-picture handoff-views grade-design feed-points $(OWN_CHECKS)
 .PHONY: $(GRADE_TARGETS:%=grade-%) grade-signoff
 
 $(filter-out grade-grade-design,$(GRADE_TARGETS:%=grade-%)): grade-%: grade-grade-design

@@ -1,4 +1,4 @@
-include = "signoff/milksnake.limits.toml"
+include = ["signoff/milksnake.limits.toml", "signoff/feed/milksnake.toml"]
 design = "design.json"
 
 # axi_clk is core_clk divided by two at the source

@@ -1,4 +1,4 @@
-include = "signoff/milksnake_140.limits.toml"
+include = ["signoff/milksnake_140.limits.toml", "signoff/feed/milksnake_140.toml"]
 design = "build/grade_140/design.json"
 
 # axi_clk is core_clk divided by two at the source
