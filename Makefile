@@ -457,17 +457,42 @@ eco-bench: $(REVISION_B)/design.json
 bench-timing-shifts:
 	OUT=$(BUILD)/cases/bench_timing THREADS=$(NUM_THREADS) sh tests/cases/bench_timing_shifts.sh
 
-# Run every step of continuous integration, go on past a failure, and close with the count.
-CI_STEPS = bench eco-bench place equivalence early check-floorplan check-floorplan-bad eco-equivalence \
-    eco-equivalence-bad grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
-    metal-bench metal-equivalence metal-equivalence-bad-read
+# Continuous integration runs its steps in five lanes side by side, each lane's steps in order and at a
+# pinned thread count, 15 threads in all (the machine's cores). Every step runs, past any failure. The
+# lanes' logs follow one another at the end, then the count; a step with no result line counts as failed.
+CI_LANES = bench eco_bench metal_bench layout grade
+CI_LANE_bench = 4 bench
+CI_LANE_eco_bench = 4 eco-bench
+CI_LANE_metal_bench = 4 metal-bench
+CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad feed-points-check feed-points-check-bad \
+    clock-tree-extraction-stale eco-equivalence eco-equivalence-bad eco-feed-points-check metal-equivalence \
+    metal-equivalence-bad-read metal-feed-points-check
+CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad
+CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
+CI_LOGS = $(BUILD)/ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: sources of revisions B and C and the grade's design file"
+	@$(MAKE) --no-print-directory revision-c-sources grade-grade-design
+	@start=$$(date +%s); \
+	lane() { \
+	    name=$$1; threads=$$2; shift 2; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step"; begun=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step NUM_THREADS=$$threads; then result=passed; else result=failed; fi; \
+	        echo "ci: $$step $$result after $$(( $$(date +%s) - begun )) s"; \
+	    done > $(CI_LOGS)/$$name.log 2>&1; \
+	}; \
+	$(foreach lane,$(CI_LANES),echo "ci: lane $(lane) at $(firstword $(CI_LANE_$(lane))) threads: $(wordlist 2,100,$(CI_LANE_$(lane)))"; \
+	    lane $(lane) $(CI_LANE_$(lane)) & ) \
+	wait; \
+	passed=0; failed=0; \
+	for lane in $(CI_LANES); do echo "ci: lane $$lane"; cat $(CI_LOGS)/$$lane.log; done; \
 	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    if grep -h -q "^ci: $$step passed after" $(CI_LOGS)/*.log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed or gave no result"; fi; \
 	done; \
+	echo "ci: lanes took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
