@@ -157,9 +157,36 @@ TopMetal2 east-west straps with vias only. The grid assumes a TopMetal2
 strap of each net at least every 100 um, with TopVia2 on every TopMetal1
 strap of that net that it crosses. Each strap takes a TopVia2 with its
 TopMetal1 enclosure (1.9 um), and ``make gds-check`` measures every
-TopMetal1 supply pin and shape against that width. The block's own static
-IR drop is at most 3% of the supply on each rail, from its TopMetal1 pins
-to every cell and macro pin, and the chip's grid drop adds to it.
+TopMetal1 supply pin and shape against that width.
+
+The block's own static IR drop is at most 3% of the supply on each rail,
+from the TopVia2 crossings to every cell and macro pin, and the chip's grid
+drop adds to it. These notes leave the place of the TopMetal2 straps free,
+so sign-off feeds each rail at the worst place that the pitch allows. A
+strap end can overhang its last crossing by up to 100 um, when the chip's
+next strap lies beyond the block's edge, so every TopMetal1 strap is fed 100
+um in from each end and at 12 even steps of 96.1 um between. ``make
+feed-points`` writes these points from the final DEF into
+``signoff/feed/``. Feeding the whole length of every strap, which no place
+of the chip's straps can beat, changes the figures by 0.001 percentage
+points at most, so any place within the pitch gives the drop below to that
+precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - fed along the whole TopMetal1 straps (release-4)
+     - fed at the TopVia2 crossings, placed worst (ir-1 to ir-4)
+   * - revisions A, B and C
+     - 0.099% (VDD), 0.087% (VSS)
+     - 0.099% (VDD), 0.087% (VSS)
+   * - 140 MHz grade
+     - 0.136% (VDD), 0.116% (VSS)
+     - 0.137% (VDD), 0.117% (VSS)
+
+TopMetal1 adds almost nothing, since the worst drop lies in the rails and
+via stacks under the clock tree's leaf buffers.
 
 Test
 ----
