@@ -143,6 +143,9 @@
       wait_settled($sformatf("templates step %0d", step));
       engine_stop($sformatf("after templates step %0d", step));
     end
+
+    // Chained, from its own reset
+    test_white_right();
   endtask
 
   // Last cells of both curve axes on every screen, and tags that change at every tag word
@@ -181,6 +184,9 @@
     send(noise);
     send(bright);
     wait_settled("curve_edges", 60000);
+
+    // Chained, from its own reset
+    test_screen_stalls();
   endtask
 
   // Pages that saturate the width, then white and light runs
@@ -311,4 +317,99 @@
     u_source.stall_percent = 0;
     engine_stop("after the random pages");
     check_counters(-1, -1, -1);
+  endtask
+
+  // Code of one pixel of a computed page
+  function automatic bit [11:0] computed_pixel_code(milksnake_page page, int line, int x);
+    bit [23:0] pair = page.pair_code(line, x / 2);
+    return (x % 2 == 0) ? pair[11:0] : pair[23:12];
+  endfunction
+
+  // Lines of white and dark pixels, about half each, in random order
+  function automatic milksnake_stream_page white_dark_page(int lines);
+    milksnake_stream_page page = new_page(lines);
+    foreach (page.tone[i])
+      page.tone[i] = 8'(random.chance(50) ? 0 : random.range(128, 255));
+    fill_tags(page, random, TagsFixed, 1);
+    return page;
+  endfunction
+
+  // White pixels justified right by a template, each ahead of a pixel with an automatic hint
+  task automatic test_white_right();
+    milksnake_stream_page page;
+    int joins [2] = '{0, 0};
+    bit idle;
+    bit halted;
+    bit framing;
+
+    start_run(int'(core_cycle) + 400000);
+    load_exposure(1);
+    load_curve(0, 1);
+
+    // Give step 0 a zero width in every class, for white pixels
+    for (int k = 0; k < 4; k++)
+      axi_write(ExposureBase + 14'(4 * k), 0);
+
+    // Justify pixels under the threshold right, and leave the rest automatic
+    axi_write(ThresholdAddress, 'h80);
+    axi_write(DefaultClassAddress, 0);
+    axi_write(TemplateBase, 0);
+    axi_write(TemplateBase + 4, {1'b1, 2'b00, 2'd3, 2'(random.range(0, 3)), 25'(1 << 12)});
+    axi_write(ModulationAddress, {6'b0, 10'h300, 14'b0, 2'b01});
+    page = white_dark_page(3);
+
+    $display("white_right: 3 lines of white and dark pixels, JOIN_EDGE %0d", mirror.join_edge);
+    engine_start();
+
+    // IDLE has fallen while the engine waits for its first pair
+    while (core_cycle < u_axi.write_accept_cycle + 8)
+      @(posedge core_clk);
+    read_status(idle, halted, framing);
+    if (idle || halted)
+      bench_fail($sformatf("STATUS IDLE %0d HALTED %0d with ENABLE set and no page offered", idle, halted));
+
+    send(page);
+    wait_settled("white_right");
+
+    // Still enabled after the flushed tail, with no shift for many cycles
+    repeat (40)
+      @(posedge core_clk);
+    read_status(idle, halted, framing);
+    if (idle)
+      bench_fail("STATUS.IDLE set with ENABLE set, waiting for the next page");
+    engine_stop("after the white_right page");
+
+    // Count the automatic centre codes that follow a white right-justified code, by lane
+    for (int line = 0; line < page.line_count; line++)
+      for (int x = 1; x < PixelCount; x++) begin
+        bit [11:0] previous = computed_pixel_code(page, line, x - 1);
+        bit [11:0] current = computed_pixel_code(page, line, x);
+        if (previous == {2'd3, 10'd0} && current[11:10] == 2'd2)
+          joins[x % 2]++;
+      end
+    $display("white_right: %0d and %0d centre codes after a white right-justified pixel in lanes 0 and 1",
+             joins[0], joins[1]);
+    if (joins[0] < 100 || joins[1] < 100)
+      bench_fail("white_right page has too few white right-justified pixels ahead of automatic ones");
+  endtask
+
+  // Random tags of four screens with source stalls, so that line buffer words are assembled over gaps
+  task automatic test_screen_stalls();
+    milksnake_stream_page page;
+
+    start_run(int'(core_cycle) + 400000);
+    load_exposure(0);
+    for (int s = 0; s < 4; s++)
+      load_curve(s, 0);
+    page = new_page(3);
+    fill_noise(page, random, 0, 255);
+    fill_tags(page, random, TagsRandom, 4);
+
+    $display("screen_stalls: 3 lines of noise, random tags of four screens, 30%% stalls");
+    u_source.stall_percent = 30;
+    engine_start();
+    send(page);
+    wait_settled("screen_stalls");
+    u_source.stall_percent = 0;
+    engine_stop("after the screen_stalls page");
   endtask
