@@ -271,6 +271,7 @@
     bit [13:0] fixed [5] = '{StatusAddress, LineCountAddress, PageCountAddress, ErrorCountAddress, ConfigAddress};
     bit [13:0] address;
     bit [31:0] value;
+    bit [31:0] start_value;
     bit [31:0] data;
     bit [1:0] write_response;
     bit [1:0] read_response;
@@ -340,14 +341,19 @@
     for (int t = 0; t < mirror.template_count; t++)
       for (int w = 0; w < 2; w++) begin
         address = TemplateBase + 14'(8 * t + 4 * w);
-        value = random.next();
-        axi_write(address, value, 4'hF);
+        start_value = random.next();
 
-        // Leave out each byte in turn, with every bit of the data inverted
-        for (int b = 0; b < 4; b++) begin
-          value = ~value;
-          axi_write(address, value, ~(4'b0001 << b));
-          check_register(address);
+        // Two rounds from opposite words, so that every bit left out is held once at 0 and once at 1
+        for (int round = 0; round < 2; round++) begin
+          value = (round == 0) ? start_value : ~start_value;
+          axi_write(address, value, 4'hF);
+
+          // Leave out each byte in turn, with every bit of the data inverted
+          for (int b = 0; b < 4; b++) begin
+            value = ~value;
+            axi_write(address, value, ~(4'b0001 << b));
+            check_register(address);
+          end
         end
       end
 
