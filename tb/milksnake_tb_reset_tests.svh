@@ -55,6 +55,14 @@
     bench_fail($sformatf("STATUS.HALTED does not read %0d", expected));
   endtask
 
+  // Release the resets half a cycle after a chosen core edge
+  task automatic release_after(longint cycle);
+    while (core_cycle < cycle)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    release_resets();
+  endtask
+
   // Wait for the acceptance of the write in flight, then for an offset in core cycles
   task automatic wait_accept(int core_cycles, real fraction);
     do
@@ -167,6 +175,57 @@
     send(last);
     wait_settled("core_reset, last page");
     check_counters(-1, -1, -1);
+
+    release_enable_sweep();
+  endtask
+
+  // ENABLE set with its core edge on each of the first five edges after a core reset alone
+  // The synchronizer keeps the engine in reset through the second edge after the release, so an ENABLE
+  // that reaches the core by the third edge was never seen clear and the engine stays halted.
+  task automatic release_enable_sweep();
+    milksnake_stream_page page;
+    longint asserted;
+    longint earliest;
+    longint released;
+    bit halted;
+
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      page = scene_page(2, 1, 0);
+      engine_start();
+      send(page);
+      wait_position(page, 0, random.range(1, 2000));
+      asserted = core_cycle;
+      assert_resets(1, 0);
+      axi_write(ControlAddress, 0);
+
+      // Place the release so that the write's core edge falls edge_index edges after it
+      earliest = (asserted + 8 > core_cycle + 6) ? asserted + 8 : core_cycle + 6;
+      released = axi_edge_from(earliest + edge_index - 1) - edge_index + 1;
+      halted = (edge_index <= 3);
+      if (halted)
+        $display("core_reset: ENABLE set on edge %0d after the release at cycle %0d, engine stays halted",
+                 edge_index, released);
+      else
+        $display("core_reset: ENABLE set on edge %0d after the release at cycle %0d, engine starts", edge_index,
+                 released);
+      fork
+        release_after(released);
+        axi_write_at(ControlAddress, 1, released + edge_index - 1);
+      join
+      wait_halted(halted);
+
+      // Stop the engine again, through the halt where there is one
+      axi_write(ControlAddress, 0);
+      wait_idle($sformatf("after ENABLE set on edge %0d after the release", edge_index));
+      wait_halted(0);
+    end
+
+    $display("core_reset: a page after the sweep");
+    page = scene_page(2, 1, 1);
+    engine_start();
+    send(page);
+    wait_settled("core_reset, page after the sweep");
+    engine_stop("after the page after the sweep");
   endtask
 
   // AXI reset alone, at both phases of axi_clk, in mid-line and in AXI transfers
@@ -329,4 +388,26 @@
     engine_start();
     send(page);
     wait_settled("reset_length");
+
+    tall_page_after_reset();
+  endtask
+
+  // A tall page from cleared line buffer pointers, with source stalls from line 4
+  // From line 4 on, the top row of a window is read from the buffer that the input line overwrites, so a
+  // stall right after a buffer write leaves that row's next word waiting at the macro. Lines 4 to 7 use
+  // each of the four buffers.
+  task automatic tall_page_after_reset();
+    milksnake_stream_page page;
+
+    $display("reset_length: both resets, then an eight-line page with stalls from line 4");
+    reset_both(4);
+    wait_idle("after the reset before the tall page");
+    page = scene_page(8, 1, 1);
+    page.steady_lines = 4;
+    program_stream(page);
+    u_source.stall_percent = 25;
+    engine_start();
+    send(page);
+    wait_settled("reset_length, tall page", 60000);
+    u_source.stall_percent = 0;
   endtask
