@@ -33,7 +33,7 @@
    "spec": "doc/plan.rst",
 --- a/tb/milksnake_tb.sv
 +++ b/tb/milksnake_tb.sv
-@@ -158,6 +158,7 @@
+@@ -165,6 +165,7 @@
  `include "milksnake_tb_stream_tests.svh"
  `include "milksnake_tb_control_tests.svh"
  `include "milksnake_tb_reset_tests.svh"
@@ -41,7 +41,7 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -183,9 +184,14 @@
+@@ -190,9 +191,14 @@
        "core_reset":  test_core_reset();
        "axi_reset":   test_axi_reset();
        "reset_length": test_reset_length();

@@ -24,7 +24,7 @@
 +      "+test=random +seed=6 +revision=c",
 +      "+test=tables +seed=7 +revision=c",
 +      "+test=counters +seed=8 +revision=c +then=error_saturation",
-+      "+test=axi +seed=9 +revision=c",
++      "+test=axi +seed=9 +revision=c +then=error_clear",
 +      "+test=core_reset +seed=10 +revision=c",
 +      "+test=axi_reset +seed=11 +revision=c",
 +      "+test=reset_length +seed=12 +revision=c"
@@ -55,21 +55,24 @@
  
      case (test_name)
        "workload":    test_workload();
-@@ -192,6 +194,7 @@
+@@ -192,6 +194,8 @@
        "axi_reset":   test_axi_reset();
        "reset_length": test_reset_length();
        "clamp":       ;
 +      "error_saturation": ;
++      "error_clear": ;
        default:       bench_fail({"unknown test ", test_name});
      endcase
  
-@@ -199,6 +202,10 @@
+@@ -199,6 +203,12 @@
      if (test_name == "clamp" || $test$plusargs("then=clamp"))
        test_clamp();
  
-+    // Chain the ERROR_COUNT saturation test in the same way
++    // Chain the ERROR_COUNT tests in the same way
 +    if (test_name == "error_saturation" || $test$plusargs("then=error_saturation"))
 +      test_error_saturation();
++    if (test_name == "error_clear" || $test$plusargs("then=error_clear"))
++      test_error_clear();
 +
      finish_run();
    end
@@ -122,13 +125,16 @@
    endtask
 --- /dev/null
 +++ b/tb/milksnake_tb_error_tests.svh
-@@ -0,0 +1,193 @@
+@@ -0,0 +1,252 @@
 +// ERROR_COUNT saturation test
 +
 +  // Lines with pix_line_end high on every pair, each with 2047 framing errors, then a last line for the clears
 +  localparam int ErrorLines = 33;
 +  localparam int BurstPairs = 1000;
 +  localparam int HoldCycles = 200;
++
++  // Lines with 2048 framing errors each, so that 32 of them take a cleared count to the full count
++  localparam int FillLines = 32;
 +
 +  // Set pix_line_end on every pair of the first lines and on a burst of pairs at the start of the last line
 +  function automatic milksnake_stream_page error_page();
@@ -152,11 +158,11 @@
 +  endfunction
 +
 +  // Put a lone framing error on the pair that a running stream without stalls transfers at a given edge
-+  function automatic void error_at(milksnake_stream_page page, longint cycle);
++  function automatic void error_at(milksnake_stream_page page, int line, longint cycle);
 +    int pair = u_monitor.pair + int'(cycle - core_cycle) - 1;
-+    if (u_monitor.line != ErrorLines || pair >= PairCount - 1 || page.flag_override.exists(ErrorLines * PairCount + pair))
++    if (u_monitor.line != line || pair >= PairCount - 1 || page.flag_override.exists(line * PairCount + pair))
 +      bench_fail($sformatf("no free pair for a lone framing error at cycle %0d", cycle));
-+    page.flag_override[ErrorLines * PairCount + pair] = 2'b01;
++    page.flag_override[line * PairCount + pair] = 2'b01;
 +  endfunction
 +
 +  // Check the count against the errors before and after the read, while errors arrive
@@ -210,13 +216,14 @@
 +  endtask
 +
 +  // Clear ERROR_COUNT on an axi_clk edge inside a burst of errors, or beside a lone error
-+  task automatic clear_near_error(milksnake_stream_page page, int pair, bit lone, int offset, output longint cleared);
++  task automatic clear_near_error(milksnake_stream_page page, int line, int pair, bit lone, int offset,
++                                  output longint cleared);
 +    longint accepted;
 +
-+    wait_position(page, ErrorLines, pair);
++    wait_position(page, line, pair);
 +    accepted = axi_edge_from(core_cycle + 8);
 +    if (lone)
-+      error_at(page, accepted + offset);
++      error_at(page, line, accepted + offset);
 +    axi_write_at(CounterClearAddress, 3'b100, accepted);
 +    cleared = accepted - 1;
 +
@@ -303,7 +310,7 @@
 +      else if (step > 4)
 +        planned = (step == 5) ? 1 : 0;
 +      if (step >= 4)
-+        clear_near_error(page, clear_pair[step], step > 4, (step == 5) ? 0 : -1, cleared);
++        clear_near_error(page, ErrorLines, clear_pair[step], step > 4, (step == 5) ? 0 : -1, cleared);
 +      wait_position(page, hold_line[step], hold_pair[step]);
 +      check_held_count(where, cleared, planned);
 +      if (step + 1 < steps)
@@ -315,6 +322,61 @@
 +    engine_stop("after the error page");
 +    $display("error_saturation: framing errors on the two phases of axi_clk %0d and %0d",
 +             u_monitor.error_phase_count[0], u_monitor.error_phase_count[1]);
++  endtask
++
++  // Fill the count from a clear with lines of 2048 framing errors, pix_line_end high on pairs 0 to 2046 and low on
++  // pair 2047, and leave the line after each fill free for a lone error
++  function automatic milksnake_stream_page fill_page(int fills);
++    milksnake_stream_page page = scene_page(fills * (FillLines + 1), 1, 0);
++    for (int fill = 0; fill < fills; fill++)
++      for (int y = fill * (FillLines + 1); y < fill * (FillLines + 1) + FillLines; y++)
++        for (int p = 0; p < PairCount; p++)
++          page.flag_override[y * PairCount + p] = (p == PairCount - 1) ? 2'b00 : 2'b01;
++    return page;
++  endfunction
++
++  // At the full count, clear ERROR_COUNT beside a lone framing error, once with the error on the edge that accepts
++  // the clear's address and once on the edge before it, which lie on the two phases of axi_clk
++  task automatic test_error_clear();
++    milksnake_stream_page page;
++    longint cleared;
++    int lone_line [2] = '{FillLines, 2 * FillLines + 1};
++    int offset [2] = '{0, -1};
++    int planned [2] = '{1, 0};
++
++    start_run(int'(core_cycle) + 200000);
++    load_exposure(0);
++    load_curve(0, 0);
++    axi_write(CounterClearAddress, 3'b100);
++    cleared = u_axi.write_accept_cycle - 1;
++
++    page = fill_page(2);
++    page.pause_line = lone_line[0];
++    page.pause_pair = 0;
++    page.pause_cycles = HoldCycles;
++    $display("error_clear: page %0d, %0d lines with 2048 framing errors each before lone errors in lines %0d and %0d",
++             page.id, FillLines, lone_line[0], lone_line[1]);
++    engine_start();
++    send(page);
++
++    // Hold at the full count, clear beside the lone error, and hold again to read the result
++    for (int round = 0; round < 2; round++) begin
++      wait_position(page, lone_line[round], 0);
++      check_held_count($sformatf("at the full count before clear %0d", round + 1), cleared,
++                       FillLines * PairCount + ((round == 0) ? 0 : planned[0]));
++      hold_source(page, lone_line[round], 700);
++      clear_near_error(page, lone_line[round], 500, 1, offset[round], cleared);
++      wait_position(page, lone_line[round], 700);
++      check_held_count((offset[round] == 0) ? "after a clear at the full count with an error on its edge"
++                                            : "after a clear at the full count with an error on the edge before it",
++                       cleared, planned[round]);
++      if (round == 0)
++        hold_source(page, lone_line[1], 0);
++    end
++
++    wait_settled("error_clear", 20000);
++    check_counters(-1, -1, cleared);
++    engine_stop("after the fill page");
 +  endtask
 --- a/tb/milksnake_tb_pkg.sv
 +++ b/tb/milksnake_tb_pkg.sv
