@@ -355,3 +355,46 @@ finding in release 1.1's tool use is listed with them.
      - ``check-floorplan`` and its bad case on revision A and the grade,
        with the same lines as before; the clock-tree figures of all four
        layouts in the run record
+
+Release 1.2 hand-off
+--------------------
+
+The review of release 1.2 as a hand-off gave three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The clock-tree check extracted again only when the DEF was newer
+       than its SPEF, a test of dates in a flow whose stages are keyed to
+       content. A changed DEF with an older date would be timed on a stale
+       SPEF.
+     - serious
+     - ``make clock-tree-extraction`` keys the SPEF to the hash of the DEF,
+       the LEF views, the extraction rules, its script and the extractor's
+       version and binary, and extracts again whenever the key differs.
+       The check fails when no extraction is there.
+     - ``make clock-tree-extraction-stale``, among the own checks and in
+       CI; it fails on the date rule
+   * - C2
+     - The README carried three layout pictures and ran to 200 lines, with
+       long lists of weak points, where a hand-off asks for a short page.
+     - minor
+     - The README keeps one picture, the targets table and a short list of
+       what is closed and open with the commit of its figures. The other
+       pictures moved to their run records, and the weak points to
+       ``runs/open_points.rst``.
+     - the README of release 1.3
+   * - C3
+     - Continuous integration took 24.5 minutes at the release 1.2 commit,
+       over the 20 minutes aimed at.
+     - minor
+     - The steps run in five lanes side by side at pinned thread counts,
+       15 threads in all, with no step dropped.
+     - CI at the release 1.3 commit

@@ -464,6 +464,13 @@ regular ones, and every TopMetal1 shape is a full 6 um strap. The chip's
 TopVia2 needs 1.9 um of TopMetal1 (TV2.a, 0.9 um, with TV2.c, 0.5 um of
 enclosure on each side).
 
+Sign-off judges the static drop with each rail fed only where the chip's
+TopMetal2 straps cross its TopMetal1 straps. The integration notes give
+their pitch (at most 100 um) but not their place, so the feed takes the
+worst place within that pitch, 100 um in from each strap end, where the
+overhang is longest, and every 96.1 um between. ``scripts/feed_points.tcl``
+writes these points from the final DEF into ``signoff/feed/``.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -842,7 +849,10 @@ The reference model holds the image path alone, with no counters or
 registers, so revision C has no model patch. Its bench
 (``eco/revision_c_bench.patch``) expects REVISION 2 and the saturating
 count, and chains the saturation test onto the counters run, because the
-bench already has the twelve runs that sign-off allows.
+bench already has the twelve runs that sign-off allows. A clear at the full
+count beside a single framing error, on each phase of s_axi_aclk, is
+chained onto the axi run, since a second fill would take the counters run
+past 3 s.
 
 Should a net of a later metal change miss its transition or timing from the
 spares that exist, the next base-layer revision needs spares at the logic

@@ -8,6 +8,12 @@ skew that ``make clock-tree-check`` measures over registers and SRAM clock pins.
 ``make grade-gds`` (under a minute from synthesis to GDS), then the own clock-tree check and
 sign-off's slack and electrical checks, and last the whole sign-off.
 
+The grade's routed layout (signoff-140) has revision A's floorplan, with its own placement and
+routing:
+
+.. image:: milksnake_140_layout.png
+   :alt: routed layout of the 140 MHz grade
+
 SRAM clock
 ----------
 

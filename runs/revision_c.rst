@@ -8,6 +8,13 @@ takes spare gates and routes the touched nets. Its netlist was then proved equal
 revision C RTL, and sign-off passed on the first whole run apart from the missing record row
 (signoff-9a), then in full with ``--record`` (signoff-9).
 
+Revision C's layout is revision B's, cell for cell. The patch's nets and taps, drawn alone over the
+cells, run on Metal4 north-south and Metal5 east-west from the spare gates beside the modulator
+(south) and the register file (east) to the counters and the AXI read path in the centre:
+
+.. image:: milksnake_metal_layout.png
+   :alt: patch nets of revision C
+
 Taps and spares
 ---------------
 
@@ -267,6 +274,18 @@ REVISION, whose bits and the full-count compare were mutated by hand in the simu
 Those extra draws also left survivors in the logic that all three revisions share (stream control,
 line buffer tags, resets of a few registers); seed 5 caught 25 of 30, under the bar of 26. They are
 listed in the README as a weakness of the common bench, which is locked.
+
+Release 1.3 answered those survivors with tests in the common bench or written reasons
+(``mutants_1.rst``). It also chained ``test_error_clear`` onto revision C's axi run: ERROR_COUNT is
+filled to 0xFFFF twice (32 lines of 2,048 framing errors each), and a COUNTER_CLEAR is accepted once
+on the core_clk edge that carries a single framing error and once on the edge after it, so that the
+error falls once on each phase of s_axi_aclk. The test expects 1 with FRAMING_ERROR set, then 0 with it clear. On altered copies of
+revision C's RTL it failed with these lines, among others::
+
+   after a clear at the full count with an error on the edge before it: ERROR_COUNT 0000ffff after 0 framing errors, expected 00000000
+   after a clear at the full count with an error on its edge: ERROR_COUNT 00000000 after 1 framing errors, expected 00000001
+
+The axi run of revision C now takes 1.5 s of CPU, against 0.15 s.
 
 Sign-off
 --------
