@@ -261,9 +261,44 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0, 0, incremental and 2 edges over reduced capacity
      - 0 and 0
      - 540,980, 542,244, 542,244 and 545,697
+   * - `ir-1 to ir-4 <power_grid.rst>`_
+     - static IR drop of revisions A, B, C and the grade fed at the chip's TopVia2 crossings (``--only ir``)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `mutants-1 <mutants_1.rst>`_
+     - sign-off's mutant check with ``--seed`` 1 to 5 on all four configurations, before and after the
+       tests of release 1.3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff-11 to signoff-14 <release_1_3.rst>`_
+     - whole sign-offs of revisions A, B, C and the grade with ``--record`` at a43e934, SIGNOFF PASS
+     - 1.068, 0.235, 0.234 and 0.101
+     - 0
+     - 0.076, 0.054, 0.054 and 0.067
+     - 0, 0, incremental and 2 edges over reduced capacity
+     - 0 and 0
+     - 540,980, 542,244, 542,244 and 545,697
+   * - `signoff-15 and release-5 <release_1_3.rst>`_
+     - clean rebuild and release runs of all four at a43e934, release 1.3
+     - 1.068, 0.235, 0.234 and 0.101
+     - 0
+     - 0.076, 0.054, 0.054 and 0.067
+     - 0, 0, incremental and 2 edges over reduced capacity
+     - 0 and 0
+     - 540,980, 542,244, 542,244 and 545,697
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
 in about 200 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows the
-140 MHz grade of signoff-140. ``milksnake_metal_layout.png`` shows revision C of metal-1 with only the
-patch's nets and taps drawn over the cells: Metal4 north-south, Metal5 east-west.
+140 MHz grade of signoff-140 (in ``grade_140.rst``). ``milksnake_metal_layout.png`` shows revision C of
+metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5 east-west
+(in ``revision_c.rst``). The open and weak points of the released configurations are listed in
+``open_points.rst``.

@@ -252,7 +252,7 @@ Bench time
 ----------
 
 Measured as the wall time of each run of the recorded runs' plain bench builds, three times each,
-while the release's sign-off runs and CI shared the machine, all twelve runs took 4.0 to 5.9 s on
+while the release's sign-off runs and CI ran on the same machine, all twelve runs took 4.0 to 5.9 s on
 revision A and the grade, 7.9 to 10.4 s on revision B and 8.0 to 8.2 s on revision C, against
 sign-off's limit of 40 s. The runs that grew: templates 0.42 to 0.49 s, curve_edges 0.45 to 1.36 s,
 core_reset 0.25 to 0.68 s and reset_length 0.18 to 0.80 s on every configuration, and revision C's axi
