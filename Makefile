@@ -419,8 +419,9 @@ check-floorplan-bad: $(FLOW)/7_place.odb
 	@echo "check-floorplan-bad: the check failed as it must"
 
 # layout picture
+PLACED_PICTURE ?= runs/milksnake_placed.png
 picture: $(FLOW)/7_place.odb
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/7_place.def PICTURE=runs/milksnake_placed.png \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/7_place.def PICTURE=$(PLACED_PICTURE) \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
 # Revision B sources
@@ -732,3 +733,30 @@ $(GRADE_BUILD)/design.json: $(call stamp,grade_design,$(call hash,$(DESIGN_JSON)
 # the whole sign-off of the grade
 grade-signoff: grade-gds
 	signoff run signoff/milksnake_140.toml -j $(NUM_THREADS) --out $(GRADE_BUILD)/signoff
+
+# Compact derivative
+# The derivative builds revision A's RTL at 118 MHz in a die of at most 2,400,000 um2, in a folder of its
+# own, through the same stages with the settings of flow/compact.tcl, and signs off under
+# signoff/milksnake_compact.toml. Any target of the flow runs for it as compact-TARGET.
+COMPACT_BUILD = build/compact
+COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) GRADE_SETTINGS=flow/compact.tcl \
+    CONFIG=signoff/milksnake_compact.toml HANDOFF=$(HANDOFF_ROOT)/compact \
+    LAYOUT_PICTURE=runs/milksnake_compact_layout.png PLACED_PICTURE=runs/milksnake_compact_placed.png \
+    FEED=signoff/feed/milksnake_compact.toml
+COMPACT_TARGETS = synth floorplan global-place place cts global-route antennas route final gds equivalence early \
+    picture layout-picture handoff-views feed-points $(OWN_CHECKS)
+.PHONY: $(COMPACT_TARGETS:%=compact-%) compact-design compact-signoff
+
+$(COMPACT_TARGETS:%=compact-%): compact-%: compact-design
+	@$(COMPACT) $*
+
+# The derivative's design file is revision A's with the derivative's flow settings.
+compact-design: $(COMPACT_BUILD)/design.json
+$(COMPACT_BUILD)/design.json: $(call stamp,compact_design,$(call hash,$(DESIGN_JSON)))
+	@mkdir -p $(@D)
+	@jq '.flow.config = "flow/compact.tcl"' $(DESIGN_JSON) > $@
+	@echo "compact: design file $@"
+
+# the whole sign-off of the derivative
+compact-signoff: compact-gds
+	signoff run signoff/milksnake_compact.toml -j $(NUM_THREADS) --out $(COMPACT_BUILD)/signoff

@@ -27,7 +27,13 @@ set row_height 3.78
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+# A configuration with a fixed outline gives the core as sites and rows, and the utilization follows.
+if {[info exists core_sites]} {
+    set core_width [expr {$core_sites * $site_width}]
+    set core_height [expr {$core_rows * $row_height}]
+}
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% utilization" $cell_area $macro_area $core_width \
+    $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Start the core on a common multiple of the site and the track pitches, so that tracks, sites and
 # rows line up without offsets.
