@@ -227,7 +227,8 @@ clock-tree-check: $(VIEWS)/12_final.odb
 # the extraction reads, its script and the tool's version. The key is computed when the target runs, as
 # the DEF may have been rebuilt in the same make, and the SPEF and its scaled copies are made again
 # whenever it differs from the key written beside them.
-EXTRACTION_VIEWS = $(LEF_VIEWS) $(PLATFORM)/rcx_patterns.rules scripts/clock_tree_extract.tcl flow/settings.tcl
+EXTRACTION_VIEWS = $(LEF_VIEWS) $(PLATFORM)/rcx_patterns.rules scripts/clock_tree_extract.tcl scripts/read_views.tcl \
+    flow/settings.tcl
 .PHONY: clock-tree-extraction clock-tree-extraction-stale
 clock-tree-extraction:
 	@mkdir -p $(CHECKS)

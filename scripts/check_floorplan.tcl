@@ -3,6 +3,13 @@
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
 source flow/settings.tcl
+
+# Apply the configuration's settings over the base settings, as the flow does.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
+source scripts/read_views.tcl
+
 set failures 0
 set passes 0
 
@@ -18,16 +25,7 @@ proc report {name ok detail} {
 }
 
 # read the views
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-    foreach folder $sram_folders {
-        if {[file exists $folder/lef/$master.lef]} {
-            read_lef $folder/lef/$master.lef
-            break
-        }
-    }
-}
+read_views
 set db [ord::get_db]
 set units [[$db getTech] getDbUnitsPerMicron]
 proc microns {value} {

@@ -6,6 +6,7 @@ set layout_def $::env(FINAL_DEF)
 set parasitics $::env(SPEF)
 source $::env(LIMITS)
 source flow/settings.tcl
+source scripts/read_views.tcl
 
 # Each corner takes the cell Liberty and the SRAM Liberty of its own conditions, and its own scale of the
 # wire capacitance.
@@ -16,25 +17,16 @@ set corner_views {
 }
 lassign [dict get $corner_views $corner] cell_view sram_corner capacitance_scale
 
-proc first_view {master kind suffix} {
-    global sram_folders
-    foreach folder $sram_folders {
-        if {[file exists $folder/$kind/$master$suffix]} {
-            return $folder/$kind/$master$suffix
-        }
-    }
-    error "no $kind view $master$suffix"
-}
-
 # read the layout and the libraries
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-    read_lef [first_view $master lef .lef]
-}
+read_views
 read_liberty $platform/lib/$cell_view
 foreach master $macro_masters {
-    read_liberty [first_view $master lib _$sram_corner.lib]
+    set view [first_view $master lib _$sram_corner.lib]
+    if {$view eq ""} {
+        puts "FAIL $mode $corner: no Liberty view of $master at $sram_corner"
+        exit 1
+    }
+    read_liberty $view
 }
 read_def $layout_def
 

@@ -3,24 +3,10 @@
 set layout_def $::env(FINAL_DEF)
 set parasitics $::env(SPEF)
 source flow/settings.tcl
+source scripts/read_views.tcl
 
 # Read the final layout
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-    set found 0
-    foreach folder $sram_folders {
-        if {[file exists $folder/lef/$master.lef]} {
-            read_lef $folder/lef/$master.lef
-            set found 1
-            break
-        }
-    }
-    if {!$found} {
-        puts "FAIL: no LEF view of $master"
-        exit 1
-    }
-}
+read_views
 read_def $layout_def
 
 # Extract at nominal RC

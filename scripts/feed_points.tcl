@@ -7,16 +7,8 @@ set layer_name TopMetal1
 
 # Read the final layout
 source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-    foreach folder $sram_folders {
-        if {[file exists $folder/lef/$master.lef]} {
-            read_lef $folder/lef/$master.lef
-            break
-        }
-    }
-}
+source scripts/read_views.tcl
+read_views
 read_def $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

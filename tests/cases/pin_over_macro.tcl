@@ -1,16 +1,8 @@
 # placed design with a pixel pin over a macro
 
 source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-    foreach folder $sram_folders {
-        if {[file exists $folder/lef/$master.lef]} {
-            read_lef $folder/lef/$master.lef
-            break
-        }
-    }
-}
+source scripts/read_views.tcl
+read_views
 read_def $::env(PLACED_DEF)
 
 # Move pix_valid to the north edge above the middle of the second line buffer.
