@@ -54,7 +54,7 @@ GDS_VIEWS = $(PLATFORM)/gds/sg13g2_stdcell.gds \
     $(foreach macro,$(MACROS),$(firstword $(wildcard $(SRAM_FOLDERS:%=%/gds/$(macro).gds))))
 
 .PHONY: synth floorplan global-place place equivalence early check-floorplan check-floorplan-bad picture clean ci bench \
-    cts global-route antennas route final gds clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
+    cts global-route guides antennas route final gds floorplan-record clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad \
     reset-check reset-check-bad gds-check gds-check-bad layout-picture signoff handoff
 
 # Stamps by content
@@ -80,12 +80,13 @@ SCAN_SWAP_KEY := $(call chain,$(FLOORPLAN_KEY) $(call hash,flow/scan_swap.tcl))
 MACROS_KEY := $(call chain,$(SCAN_SWAP_KEY) $(call hash,flow/macros.tcl) $(call section,macros))
 PINS_KEY := $(call chain,$(MACROS_KEY) $(call hash,flow/pins.tcl) $(call section,pins))
 PDN_KEY := $(call chain,$(PINS_KEY) $(call hash,flow/pdn.tcl) $(call section,power grid))
-GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl) \
+GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/template_columns.tcl flow/template_region.tcl) \
     $(call section,scan) $(call section,global placement))
 PLACE_KEY := $(call chain,$(GLOBAL_KEY) $(call hash,flow/place.tcl) $(call section,detailed placement and repair))
 CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl flow/macro_clock.tcl $(SDC_FILES) tools/layout_hooks.tcl) \
     $(call section,clock tree))
-GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl) $(call section,global routing))
+GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl flow/clock_split.tcl) $(call section,global routing))
+GUIDES_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/write_guides.tcl))
 ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
 ROUTE_KEY := $(call chain,$(ANTENNAS_KEY) $(call hash,flow/route.tcl) $(call section,detailed routing))
 FINAL_KEY := $(call chain,$(ROUTE_KEY) $(call hash,flow/final.tcl))
@@ -145,6 +146,12 @@ $(FLOW)/8_cts.odb: $(call stamp,cts,$(CTS_KEY)) $(FLOW)/7_place.odb
 $(FLOW)/9_global_route.odb: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY)) $(FLOW)/8_cts.odb
 	$(call layout_stage,global_route,$(FLOW)/logs/9_global_route.log)
 
+# route guides of the global route, for the floorplan record
+guides: $(FLOW)/9_global_route.guide
+
+$(FLOW)/9_global_route.guide: $(call stamp,guides,$(GUIDES_KEY)) $(FLOW)/9_global_route.odb
+	$(call layout_stage,write_guides,$(FLOW)/logs/9_guides.log)
+
 $(FLOW)/10_antennas.odb: $(call stamp,antennas,$(ANTENNAS_KEY)) $(FLOW)/9_global_route.odb
 	$(call layout_stage,antennas,$(FLOW)/logs/10_antennas.log)
 
@@ -170,7 +177,8 @@ $(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
 
 # hand-off views
 # make handoff writes revision A's views, then revision B's from the ECO's layout, then the 140 MHz grade's,
-# then revision C's from the metal-only ECO's layout, each to a folder of its own.
+# then revision C's from the metal-only ECO's layout, then the compact derivative's, each to a folder of its
+# own.
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory eco-gds
@@ -178,6 +186,7 @@ handoff:
 	@$(MAKE) --no-print-directory grade-handoff-views
 	@$(MAKE) --no-print-directory metal-gds
 	@$(REVISION_C_VIEWS) handoff-views
+	@$(MAKE) --no-print-directory compact-handoff-views
 
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
@@ -356,13 +365,21 @@ feed-points-check-bad: $(VIEWS)/12_final.odb
 	@grep '^FAIL' $(BAD_CASE)/feed_points_check.log
 	@echo "feed-points-check-bad: the check failed as it must"
 
+# List the spare cells of a stage's layout, the final one by default, with their distances to the
+# registers that a metal-only change reaches, and print the summary.
+SPARE_STAGE ?= 12_final
+.PHONY: spare-report
+spare-report: $(FLOW)/$(SPARE_STAGE).odb
+	@mkdir -p $(FLOW)/reports
+	@python3 scripts/spare_report.py --output $(FLOW)/reports/spares.txt $(FLOW)/$(SPARE_STAGE).def $(LEF_VIEWS)
+
 # layout picture of the routed design
 layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# Rebuild revisions A, B and C and the 140 MHz grade from the sources, run each whole sign-off and then the
-# project's own checks. The experiments under exp/ stay.
+# Rebuild revisions A, B and C, the 140 MHz grade and the compact derivative from the sources, run each whole
+# sign-off and then the project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad clock-tree-extraction-stale \
     scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad feed-points-check feed-points-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
@@ -370,17 +387,21 @@ METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-e
     $(METAL_VIEW_CHECKS:%=metal-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
-	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD)
+	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory metal-gds
-	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def $(GRADE_BUILD)/12_final.def $(METAL_FLOW)/12_final.def
+	$(MAKE) --no-print-directory compact-gds
+	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def $(GRADE_BUILD)/12_final.def $(METAL_FLOW)/12_final.def \
+	    $(COMPACT_BUILD)/12_final.def
 	@passed=0; failed=0; \
-	for revision in a b 140 c; do \
+	for revision in a b 140 c compact; do \
 	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
 	    elif [ $$revision = b ]; then config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; \
 	    elif [ $$revision = c ]; then config=signoff/milksnake_metal.toml; out=$(REVISION_C); checks="$(METAL_CHECKS)"; \
+	    elif [ $$revision = compact ]; then config=signoff/milksnake_compact.toml; out=$(COMPACT_BUILD); \
+	        checks="$(COMPACT_CHECKS:%=compact-%)"; \
 	    else config=signoff/milksnake_140.toml; out=$(GRADE_BUILD); checks="$(OWN_CHECKS:%=grade-%)"; fi; \
 	    echo "signoff: whole run of $$config"; \
 	    if signoff run $$config -j $(NUM_THREADS) --out $$out/signoff > $$out/signoff.log 2>&1 \
@@ -418,6 +439,15 @@ check-floorplan-bad: $(FLOW)/7_place.odb
 	    cat $(BAD_CASE)/check.log; echo "check-floorplan-bad: the check passed a pin over a macro"; exit 1; fi
 	@grep -E 'FAIL .*over a macro' $(BAD_CASE)/check.log
 	@echo "check-floorplan-bad: the check failed as it must"
+
+# Region densities, the nets across the channels and cuts, and the congestion picture, from the global route.
+CONGESTION_PICTURE ?= runs/milksnake_congestion.png
+floorplan-record: $(FLOW)/9_global_route.guide
+	@mkdir -p $(FLOW)/reports
+	python3 scripts/floorplan_record.py --def $(FLOW)/9_global_route.def --placed-def $(FLOW)/7_place.def \
+	    --guides $(FLOW)/9_global_route.guide \
+	    --log $(FLOW)/logs/9_global_route.log --settings flow/settings.tcl $(GRADE_SETTINGS) \
+	    --report $(FLOW)/reports/floorplan_record.txt --picture $(CONGESTION_PICTURE) $(LEF_VIEWS)
 
 # layout picture
 PLACED_PICTURE ?= runs/milksnake_placed.png
@@ -469,13 +499,14 @@ CI_LANE_metal_bench = 4 metal-bench
 CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad feed-points-check feed-points-check-bad \
     clock-tree-extraction-stale eco-equivalence eco-equivalence-bad eco-feed-points-check metal-equivalence \
     metal-equivalence-bad-read metal-feed-points-check
-CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad
+CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
+    compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "ci: sources of revisions B and C and the grade's design file"
-	@$(MAKE) --no-print-directory revision-c-sources grade-grade-design
+	@echo "ci: sources of revisions B and C, and the design files of the grade and the compact derivative"
+	@$(MAKE) --no-print-directory revision-c-sources grade-grade-design compact-design
 	@start=$$(date +%s); \
 	lane() { \
 	    name=$$1; threads=$$2; shift 2; \
@@ -499,7 +530,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT)
+	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD)
 
 # Revision B ECO
 # The ECO patches revision A's final database with the netlist that synthesis makes of the revision B
@@ -743,9 +774,11 @@ COMPACT_BUILD = build/compact
 COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) GRADE_SETTINGS=flow/compact.tcl \
     CONFIG=signoff/milksnake_compact.toml HANDOFF=$(HANDOFF_ROOT)/compact \
     LAYOUT_PICTURE=runs/milksnake_compact_layout.png PLACED_PICTURE=runs/milksnake_compact_placed.png \
-    FEED=signoff/feed/milksnake_compact.toml
-COMPACT_TARGETS = synth floorplan global-place place cts global-route antennas route final gds equivalence early \
-    picture layout-picture handoff-views feed-points $(OWN_CHECKS)
+    CONGESTION_PICTURE=runs/milksnake_compact_congestion.png FEED=signoff/feed/milksnake_compact.toml
+# the own checks of the derivative
+COMPACT_CHECKS = $(OWN_CHECKS)
+COMPACT_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
+    picture layout-picture floorplan-record handoff-views feed-points spare-report $(OWN_CHECKS)
 .PHONY: $(COMPACT_TARGETS:%=compact-%) compact-design compact-signoff
 
 $(COMPACT_TARGETS:%=compact-%): compact-%: compact-design

@@ -38,6 +38,14 @@ foreach tie $ties {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# keep each template with its matcher slices, where the settings ask for it
+if {$template_columns} {
+    source flow/template_columns.tcl
+}
+if {[llength $template_region]} {
+    source flow/template_region.tcl
+}
+
 # place once to order the scan chains
 global_placement -timing_driven -density $place_density
 
@@ -78,11 +86,77 @@ $region setMaxDensity $modulator_density
 puts [format "modulator region %.1f %.1f %.1f %.1f um at %d%% density" [microns $left] [microns $bottom] \
     [microns $right] [microns $top] $modulator_density]
 
+# Hold density low around the macro corners that the settings name, where the routes of two regions
+# meet and turn: a box of the given width and height centred on the corner.
+set relief {}
+foreach corner $corner_relief {
+    lassign $corner master pattern side width height density
+    set box [[find_macro $master $pattern] getBBox]
+    set x [expr {[string index $side 1] eq "e" ? [$box xMax] : [$box xMin]}]
+    set y [expr {[string index $side 0] eq "n" ? [$box yMax] : [$box yMin]}]
+    set half_width [units [expr {$width / 2}]]
+    set half_height [units [expr {$height / 2}]]
+    set blockage [odb::dbBlockage_create $block [expr {max($x - $half_width, [$core xMin])}] \
+        [expr {max($y - $half_height, [$core yMin])}] [expr {min($x + $half_width, [$core xMax])}] \
+        [expr {min($y + $half_height, [$core yMax])}]]
+    $blockage setMaxDensity $density
+    lappend relief $blockage
+    puts [format "relief at the %s corner of %s: %.0f x %.0f um at %d%% density" $side $pattern $width $height $density]
+}
+
 # place again around the new cells
 # The legalizer takes a partial blockage for a full one, so the region goes once the placer has
 # spread the modulator's cells.
 global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $region
+foreach blockage $relief {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Spread a few spare gates along the way from the modulator's group to the register file's and through
+# the middle band, so that a later metal-only change can split a long net. They go in after the
+# placer, which would otherwise pull them together with their tie cells.
+if {[llength $spare_spread_cells]} {
+    set spacing [units $spare_spread_spacing]
+    set exposure_box [[find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_lane_0*u_exposure_ram*] getBBox]
+    set lower_box [[find_macro RM_IHPSG13_1P_512x16_c2_bm_bist *u_lane_0*u_bank_00*] getBBox]
+    set upper_box [[find_macro RM_IHPSG13_1P_512x16_c2_bm_bist *u_lane_0*u_bank_10*] getBBox]
+    set line_box [[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist *u_tone_ram_2*] getBBox]
+    set tag_box [[find_macro RM_IHPSG13_1P_512x32_c2_bm_bist *u_tag_ram*] getBBox]
+
+    # walk east along the modulator strip, north past the exposure tables and east along the band
+    set gap_x [expr {([$exposure_box xMax] + [$lower_box xMin]) / 2}]
+    set band_y [expr {([$upper_box yMax] + [$line_box yMin]) / 2}]
+    lassign $modulator modulator_x modulator_y
+    lassign $registers registers_x registers_y
+    set path [list $modulator_x $modulator_y $gap_x $modulator_y $gap_x $band_y $registers_x $band_y \
+        $registers_x $registers_y]
+    set points [points_along $path $spacing]
+
+    # cover the rest of the band east of the tag buffer
+    set band [list [expr {[$tag_box xMax] + [units $macro_halo]}] $band_y [[$block getCoreArea] xMax] $band_y]
+    foreach band_point [points_along $band $spacing -middle] {
+        lassign $band_point band_x
+        set near 0
+        foreach point $points {
+            lassign $point x y
+            if {abs($x - $band_x) + abs($y - $band_y) < $spacing / 2} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            lappend points $band_point
+        }
+    }
+
+    set added 0
+    set index 0
+    foreach point $points {
+        incr added [add_spare_point $index $point]
+        incr index
+    }
+    puts "added $added spare cells at [llength $points] points"
+}
 global_connect
 
 # check the constraints

@@ -19,6 +19,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_constraints_with_tree
 
+# Split the tree nets that the routes made slow, where the settings ask for it.
+if {$clock_net_slew ne ""} {
+    source flow/clock_split.tcl
+}
+
 # Mend hold that the routes broke, with the routes of the touched nets updated.
 if {[worst_slack -min] < 0.0} {
     global_route -start_incremental
@@ -26,6 +31,19 @@ if {[worst_slack -min] < 0.0} {
     detailed_placement -max_displacement $max_displacement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+}
+
+# Where the settings ask for it, route every net afresh once the edits stand, because incremental routing
+# reroutes only the nets that changed and leaves the overflow that they met.
+if {$route_afresh} {
+    file delete $reports/global_route_afresh_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $reports/global_route_afresh_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    if {[file exists $reports/global_route_afresh_congestion.rpt]} {
+        puts "congestion afresh: gcell edges over capacity, see $reports/global_route_afresh_congestion.rpt"
+    } else {
+        puts "congestion afresh: no gcell edge over capacity"
+    }
 }
 
 # write the reports

@@ -44,6 +44,11 @@ proc put {master pattern x y orientation} {
 # corridor from that channel south to the window unit, and is kept free of cells.
 set line_0 $core_left
 set line_1 [snap_up [expr {$core_left + $width(line) + $line_buffer_gap}] $core_left $site_width]
+# Where the settings ask for it, the east column stands against the core's east edge, and the strip
+# between the columns holds the logic that the east strip holds otherwise.
+if {$line_buffer_east} {
+    set line_1 [snap_down [expr {$core_right - $width(line)}] $core_left $site_width]
+}
 set row_1 [snap_down [expr {$core_top - $height(line)}] $core_bottom $row_height]
 set row_2 [snap_down [expr {$row_1 - $line_buffer_channel - $height(line)}] $core_bottom $row_height]
 put $line_master *u_tone_ram_0* $line_0 $row_1 R0
@@ -72,6 +77,11 @@ set cluster_width [expr {$bank_step + $width(bank)}]
 set lane_gap [expr {($core_right - $exposure_left - $width(exposure) - 2 * $cluster_width) / 2}]
 set lane_left(1) [snap_down [expr {$core_right - $cluster_width}] $core_left $site_width]
 set lane_left(0) [snap_down [expr {$exposure_left + $width(exposure) + $lane_gap}] $core_left $site_width]
+# Where the settings give the channel between the lanes, lane 0 stands that far from lane 1, and the
+# channel beside the exposure tables, which the clock trunks take north, gets the rest.
+if {$lane_channel ne ""} {
+    set lane_left(0) [snap_down [expr {$lane_left(1) - $lane_channel - $cluster_width}] $core_left $site_width]
+}
 set upper_row [snap_up [expr {$core_bottom + $height(bank) + $curve_channel}] $core_bottom $row_height]
 foreach lane {0 1} {
     set left $lane_left($lane)

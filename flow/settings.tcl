@@ -36,7 +36,11 @@ set macro_halo 10.0
 set macro_channel 40.0
 set line_buffer_channel 90.0
 set line_buffer_gap 100.0
+set line_buffer_east 0
 set curve_channel 100.0
+# channel between the two lanes' curve clusters; empty splits the free width evenly with the channel
+# beside the exposure tables
+set lane_channel {}
 set exposure_channel 60.0
 set exposure_edge_channel 20.0
 set modulator_strip 150.0
@@ -68,6 +72,9 @@ set scan_output_gate sg13g2_and2_1
 set place_density 0.60
 set modulator_density 40
 set modulator_margin 30.0
+# low density around macro corners: master, instance pattern, corner (ne nw se sw), width and height in
+# um, density in percent
+set corner_relief {}
 set spare_gates {
     sg13g2_nand2_1 8
     sg13g2_nor2_1 8
@@ -79,6 +86,12 @@ set spare_gates {
 }
 set spare_flops {sg13g2_sdfrbpq_1 4}
 set spare_tie sg13g2_tielo
+set spare_spread_cells {}
+set spare_spread_spacing 300.0
+set template_columns 0
+# boxes that hold the template registers (band, strip, below, east; flow/template_region.tcl); empty leaves
+# them to the placer
+set template_region {}
 
 # detailed placement and repair
 set setup_margin 0.0
@@ -107,6 +120,11 @@ set advanced_macros {}
 
 # global routing
 set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.15 Metal5 0.1}
+# route every net afresh once the stage's edits stand
+set route_afresh 0
+# transition in the routes' estimate above which a tree net below the trunks is split, in ns; empty leaves
+# the trees as the builder made them
+set clock_net_slew {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
