@@ -500,7 +500,8 @@ CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad f
     clock-tree-extraction-stale eco-equivalence eco-equivalence-bad eco-feed-points-check metal-equivalence \
     metal-equivalence-bad-read metal-feed-points-check
 CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
-    compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad
+    compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
+    compact-utilization-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
@@ -776,7 +777,20 @@ COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) GRADE_SETTINGS=flo
     LAYOUT_PICTURE=runs/milksnake_compact_layout.png PLACED_PICTURE=runs/milksnake_compact_placed.png \
     CONGESTION_PICTURE=runs/milksnake_compact_congestion.png FEED=signoff/feed/milksnake_compact.toml
 # the own checks of the derivative
-COMPACT_CHECKS = $(OWN_CHECKS)
+COMPACT_CHECKS = $(OWN_CHECKS) utilization-bad
+
+# The floorplan check must fail on the derivative's floorplan when it is held to revision A's 53% in place
+# of the derivative's own 66.5%.
+.PHONY: utilization-bad compact-utilization-bad
+utilization-bad: $(FLOW)/7_place.odb
+	@mkdir -p $(BAD_CASE)
+	@if GRADE_SETTINGS= FLOORPLAN_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(FLOW)/7_place.def \
+	    $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(BAD_CASE)/utilization.log 2>&1; then \
+	    cat $(BAD_CASE)/utilization.log; echo "utilization-bad: the check passed at revision A's utilization"; exit 1; fi
+	@grep -E '^FAIL utilization' $(BAD_CASE)/utilization.log
+	@echo "utilization-bad: the check failed as it must"
+compact-utilization-bad: compact-design
+	@$(COMPACT) utilization-bad
 COMPACT_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
     picture layout-picture floorplan-record handoff-views feed-points spare-report $(OWN_CHECKS)
 .PHONY: $(COMPACT_TARGETS:%=compact-%) compact-design compact-signoff

@@ -398,3 +398,85 @@ The review of release 1.2 as a hand-off gave three findings.
      - The steps run in five lanes side by side at pinned thread counts,
        15 threads in all, with no step dropped.
      - CI at the release 1.3 commit
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was reviewed before its floorplan, with four findings. The
+first placed run and the trials after it are in ``runs/compact_place_1.rst`` and
+``runs/compact_place_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - Template registers placed against the east edge would send all 1,980 template bits across the
+       middle band, which holds about 884 horizontal tracks at reduced capacity: 224% of them, and about
+       1.4 m of wire more.
+     - serious
+     - Each template register stays beside the comparators that read it, which the placer does
+       unasked: it puts every register beside the window bit that it is compared with, so only a few
+       dozen template nets cross any cut. The AXI write bus and the read-back are the rest of the
+       traffic to the register file. Fencing each template's registers with its matcher slices in a
+       column of its own was tried and dropped: the layout tool closes a fence to all other cells, and
+       the estimate at placement went to 16,507 gcell edges over capacity.
+     - ``make compact-floorplan-record``: at most 72 template nets cross any cut (compact-place-2), and
+       the global route leaves no gcell edge over the reduced capacity
+   * - K2
+     - The middle band cannot hold the templates, matchers, window unit, register file and AXI
+       interface at the placer's density.
+     - serious
+     - Regions are budgeted from placed area at the placer's density of 0.60 and measured on each
+       placement. The placer spreads the templates over the band, the strip between the line-buffer
+       columns and the window region; the budget holds without fences, which the layout tool would close
+       to all other cells (a region for the templates overflowed 98,804 gcell edges).
+     - ``make compact-floorplan-record``: every region at or under 0.60 but the 4,819 um2 channel
+       beside the exposure tables (0.607), which holds the clock trunks' buffers (compact-place-2)
+   * - K3
+     - A core of 1,939 x 1,205 um rounds on the flow's grid to a die of 2,406,484 um2, and sizing from
+       a utilization of 0.66 to 2,420,106 um2, both over the cap.
+     - minor
+     - The derivative fixes its core at 4,039 sites by 318 rows (``flow/compact.tcl``, core_sites and
+       core_rows), 1,938.72 x 1,202.04 um, a die of 1,958.88 x 1,224.72 um = 2,399,080 um2 at 1.599:1.
+     - sign-off's die_area_um2 goal (signoff-16) and ``make compact-check-floorplan``
+   * - K4
+     - At 53% the core would need 2,921,740 um2, more than the whole die allowed, so a floorplan check
+       held to 53% fails or passes silently against a raised aim.
+     - minor
+     - The derivative's settings hold its floorplan to 66.5% (core_utilization 0.665), which the
+       floorplan check reads with the configuration's own settings; revisions A, B and C and the grade
+       keep 53%.
+     - ``make compact-check-floorplan`` (66.4%, aim 66.5%) and its bad case
+
+Release 1.3 hand-off
+--------------------
+
+The review of release 1.3 as a hand-off gave two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - ``make bench-timing-shifts`` last ran at f638103, before the tests that release 1.3 added.
+     - minor
+     - Run it again on the release's RTL and bench.
+     - bench-shifts-2 (``runs/release_1_4.rst``)
+   * - D2
+     - The lines that read the LEF views repeated in five scripts.
+     - minor
+     - ``scripts/read_views.tcl`` reads them for the five check scripts and the floorplan check's bad
+       case, and fails on a missing view.
+     - the four released DEFs rebuild byte for byte, and every check's output is unchanged
+       (``runs/release_1_4.rst``)

@@ -7,10 +7,10 @@ with its own power grid up to TopMetal1, and leaves TopMetal2 to the chip.
 Views
 -----
 
-``make handoff`` writes the views of the three revisions and the 140 MHz
-grade, each to a folder of its own with the same file names:
-``build/handoff/revision_a/``, ``revision_b/``, ``revision_c/`` and
-``grade_140/``. The mode SDCs
+``make handoff`` writes the views of the three revisions, the 140 MHz
+grade and the compact derivative, each to a folder of its own with the
+same file names: ``build/handoff/revision_a/``, ``revision_b/``,
+``revision_c/``, ``grade_140/`` and ``compact/``. The mode SDCs
 refer to two register clock pins of the netlist for their port budgets,
 so read them with ``milksnake.v`` linked. The timing models carry no
 on-chip variation derate, so apply the chip's own.
@@ -109,6 +109,34 @@ What differs for the chip:
   7.142 ns (``README.md``), against revision A's at 8.474 ns, and its
   static IR drop at that power.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is revision A's function at 118 MHz in a smaller
+die (``make compact-gds``), for a lower-cost controller. Its clocks,
+constraints, port budgets, timing corners, pin sides, layers and grid style
+are revision A's, and it has no revision B clamp. Its netlist, placement
+and routing are its own, so take all of its views together from
+``build/handoff/compact/``.
+
+What differs for the chip:
+
+- Outline. 1,958.88 x 1,224.72 um (2,399,080 um2), against revision A's
+  2,182.56 x 1,375.92 um. The abstract (``milksnake.lef``) gives the new
+  size and the new pin places; the macros stay inside the block.
+- Pin places. The sides are revision A's, the places along them are not:
+  core_clk and s_axi_aclk at x 30.2 and 40.3 um on the south edge, pulse_*
+  at x 243 to 367 um on the south edge, pix_* at x 825 to 927 um on the
+  north edge between the two columns of line buffers, s_axi_* at y 528 to
+  707 um on the east edge, and the reset, scan and test ports at y 31 to
+  132 um on the west edge. Take them from the abstract.
+- Grid straps and feed points. The TopMetal1 straps keep their width,
+  pitch and rule over the smaller core: 19 of VDD and 20 of VSS. Its feed
+  points are its own (``signoff/feed/milksnake_compact.toml``).
+- Power and IR drop. Sign-off measured 24.37 mW in the workload run, against
+  revision A's 24.09 mW, and the static drop in the table under Pins and
+  power (signoff-16, ``runs/compact.rst``).
+
 Clocks
 ------
 
@@ -143,7 +171,8 @@ Pins and power
      - pins
    * - south, western third
      - core_clk and s_axi_aclk at the south-west corner, pulse_*
-   * - north, east of the first macro row
+   * - north, east of the first macro row (in the compact derivative,
+       between the two columns of line buffers)
      - pix_*
    * - east
      - s_axi_*
@@ -151,8 +180,9 @@ Pins and power
      - core_rst_n, scan_*, test_mode
 
 Signal pins are on Metal2 to Metal5. The power pins are the TopMetal1
-north-south straps of VDD and VSS, 22 of each, 6 um wide at a pitch of
-100 um and the full height of the core. Connect them from the chip's
+north-south straps of VDD and VSS, 22 of each (19 and 20 in the compact
+derivative), 6 um wide at a pitch of 100 um and the full height of the
+core. Connect them from the chip's
 TopMetal2 east-west straps with vias only. The grid assumes a TopMetal2
 strap of each net at least every 100 um, with TopVia2 on every TopMetal1
 strap of that net that it crosses. Each strap takes a TopVia2 with its
@@ -184,6 +214,9 @@ precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
    * - 140 MHz grade
      - 0.136% (VDD), 0.116% (VSS)
      - 0.137% (VDD), 0.117% (VSS)
+   * - compact derivative
+     - not run
+     - 0.109% (VDD), 0.078% (VSS) (signoff-16)
 
 TopMetal1 adds almost nothing, since the worst drop lies in the rails and
 via stacks under the clock tree's leaf buffers.

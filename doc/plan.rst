@@ -860,6 +860,215 @@ that changes rather than beside the register file and the modulator alone:
 a few inv_1 and mux2_1 cells, or buffers, every 300 um along the paths
 between the groups, so that a long net can be split.
 
+Compact derivative
+------------------
+
+The compact derivative (milksnake_compact) is revision A's function at
+118 MHz laid out anew in a die of at most 2,400,000 um2, 20% less than
+revision A's 3,003,028 um2, for a lower-cost controller. It is an area
+recovery: the same RTL (TEMPLATE_COUNT 36, no clamp), the same clocks,
+uncertainty, derates, port budgets, modes, scan chains, layers, grid style,
+IR-drop and clock-tree limits, and the same pin sides; the testbench is the
+one of release 1.3, unchanged. What changes is the outline, the macro
+places, the channels, the pins' places along their sides, the grid's
+extent, the clock trunks and the spare cells. Revisions A, B and C and the
+grade keep their layouts byte for byte.
+
+You build it with ``make compact-TARGET`` (``make compact-gds``, for
+example), which runs the same stage scripts in ``build/compact`` with
+``flow/compact.tcl`` over the base settings, and sign it off with ``make
+compact-signoff`` under ``signoff/milksnake_compact.toml``.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - die
+     - 1,958.88 x 1,224.72 um, 2,399,080 um2, 1.599:1
+     - the core with the flow's margins of 10.08 and 11.34 um
+   * - core
+     - 4,039 sites x 318 rows, 1,938.72 x 1,202.04 um (2,330,400 um2)
+     - the largest core on the site and row grid whose die stays under
+       the cap at near 1.6:1 (design review, K3)
+   * - macro area
+     - 1,143,582 um2, 49% of the core
+     - as in revision A
+   * - synthesized cells
+     - 404,940 um2
+     - synthesis log
+   * - utilization at floorplan
+     - 66.4% (aim 66.5%)
+     - (404,940 + 1,143,582) / 2,330,400; revision A 52.9% (K4)
+   * - rows left for cells, after halos and closed channels
+     - 971,354 um2
+     - ``reports/floorplan_record.txt``
+   * - placed cells
+     - 509,331 um2, 52% of those rows
+     - the placement, before the clock tree and hold repair
+
+The 53% of the requirements would need 2,921,740 um2 of core, more than
+the whole die allowed, so the derivative's own settings and floorplan check
+hold it to 66.5% in its place; the other four configurations keep 53%.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The data flow is revision A's: line buffers in a north band, the window
+unit and matchers in the centre, the curve clusters in the south, the
+exposure tables and modulator in the south-west by the clock and pulse
+pins, and the register file by the AXI pins on the east edge. What differs
+is where the cells between the line buffers sit::
+
+   pix_* on the north edge, between the columns
+   +----------------------------+---------+----------------------------+
+   | LB0 (R0)                   |  strip  |                   LB1 (R0) |
+   +- register channel, 90 um --+  370 um +----------------------------+
+   | LB2 (MX, pins up)          | between |           LB3 (MX, pins up)|
+   +-------------+--------------+ the     +----------------------------+  s_axi_*
+   | TAG (R0)    |  middle band, 240 um: templates and matchers,       |  on the
+   |             |  AXI slave, register file, window                   |  east edge
+   +-------------+---------+------------+--+------------+--------------+
+   | window region         | L0.10 L0.11|40| L1.10 L1.11|
+   | EXP1                  | lane 0 ch. |um| lane 1 ch. |
+   | EXP0               67 | L0.00 L0.01|  | L1.00 L1.01|
+   | modulator strip    um |            |  |            |
+   +-----------------------+------------+--+------------+
+   core_clk, s_axi_aclk at the south-west corner, pulse_* on the south edge's western third
+
+The east column of line buffers stands against the core's east edge, so
+the 370 um strip between the columns is a region of cells that joins the
+line buffers' register channel to the middle band in the middle of the die.
+The plan's first arrangement, with a 100 um corridor between the columns
+and a 270 um strip at the east edge, left 11 gcell edges over the reduced
+capacity at the strip's corner, where all traffic between the strip and
+the band turned (``runs/compact_place_1.rst``); with the strip in the
+middle the global route left none and needed 10% less demand
+(``runs/compact_place_2.rst``). The lanes stand 40 um apart, and the
+channel beside the exposure tables, which both clock trunks take north,
+gets the rest of the south band's width, 67 um.
+
+Channels, cuts and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a macro only Metal5 passes east to west, so north-south traffic
+between the bands takes the strip between the columns, the channel beside
+the exposure tables and the channels between the banks. The nets that
+cross each channel and cut, against the tracks that it holds at the
+router's reduced capacity, from the global route of the taken floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets
+     - template nets
+     - crossings over reduced tracks
+   * - bottom of row 2, in the strip between the columns
+     - 464
+     - 62
+     - 486 of 1,154 (42%)
+   * - top of the upper bank row: window region, between the banks,
+       between the lanes
+     - 706, 50, 72 and 29
+     - 72, 1, 0 and 0
+     - 27%, 40%, 58% and 23%
+   * - middle band at the tag buffer, LB0's east edge and LB1's west edge
+     - 43, 393 and 523
+     - 1, 44 and 29
+     - 6%, 46% and 60% of 884
+   * - LB1's west edge over the whole height
+     - 849
+     - 32
+     - 23% of 3,761
+
+The template registers sit beside the comparators that read them (design
+review, K1), so no cut carries more than 72 of the 1,980 template bits.
+
+Each region is budgeted at the placer's density of 0.60 and measured on
+the placement (``make compact-floorplan-record``). The layout tool closes
+a region to every other cell, so the budget is held by the floorplan and
+the placer, not by fences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um2)
+     - budget at 0.60 (um2)
+     - placed (um2)
+     - holds
+   * - line buffers' register channel
+     - 139,792
+     - 83,875
+     - 68,376
+     - line-buffer registers, window
+   * - strip between the columns
+     - 134,545
+     - 80,727
+     - 72,950
+     - templates, window, pixel input
+   * - middle band east of the tag buffer
+     - 334,844
+     - 200,906
+     - 190,463
+     - templates and matchers, AXI slave, register file, lane 1
+   * - window region
+     - 113,890
+     - 68,334
+     - 60,516
+     - templates, line buffer, stream control
+   * - modulator strip
+     - 120,369
+     - 72,221
+     - 56,259
+     - lane 0, modulator
+   * - lane 0 and lane 1 channels
+     - 81,540
+     - 48,924
+     - 39,980
+     - capture registers, interpolators
+   * - channel beside the exposure tables
+     - 4,819
+     - 2,891
+     - 2,925
+     - the trunks' buffers, counters
+
+Pins, grid, trunks and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins keep their sides and move along them with the macros:
+core_clk and s_axi_aclk at x 30.2 and 40.3 um on
+the south edge, pulse_* at x 243 to 367 um on the south edge, pix_* at
+x 825 to 927 um on the north edge between the columns, s_axi_* at y 528 to
+707 um on the east edge beside the middle band, and reset, scan and test
+ports at y 31 to 132 um on the west edge.
+
+The grid is revision A's over the smaller core: Metal1 rails, 6 um
+TopMetal1 straps at 100 um pitch (19 VDD and 20 VSS, against 22 and 22)
+as the power pins, and Metal5 macro grids. The feed points are written for
+the derivative's own layout (``signoff/feed/milksnake_compact.toml``).
+
+The trunks follow revision A's plan and rule: sg13g2_buf_16 at most
+450 um apart on twice the width and spacing, east along the modulator
+strip, north in the channel beside the exposure tables, and east to a tap
+in the middle of each clock's registers: core_clk at (844.8, 594.9) um,
+axi_clk at (997.5, 611.4) um, five buffers each. The templates' registers
+spread over about 1,100 um, so the trees below their clock gates get a
+buffer beside each gate that drives one buffer far away, and the tree nets
+that the global route's estimate reads over 0.15 ns are split
+(``flow/clock_split.tcl``), which keeps every tree pin under 0.2 ns.
+
+The modulator and register-file groups of 42 spares stay, and 24 more,
+one sg13g2_inv_1, mux2_1 and buf_2 at each of eight points about 300 um
+apart, run east along the modulator strip, north beside the exposure
+tables and along the middle band to the register file
+(``make compact-spare-report``).
+
 Verification
 ------------
 

@@ -294,11 +294,37 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0, 0, incremental and 2 edges over reduced capacity
      - 0 and 0
      - 540,980, 542,244, 542,244 and 545,697
+   * - `compact-place-1 <compact_place_1.rst>`_
+     - compact derivative, first placement and global route, dd4b7bb's flow with 937b3d7's settings
+     - 1.02 (placement), 0.608 (global route)
+     - 0
+     - 0.197 (global route)
+     - 11
+     - 0
+     -
+   * - `compact-place-2 <compact_place_2.rst>`_
+     - compact derivative, trials and the taken floorplan at dd4b7bb, routed
+     - 1.100 (flow)
+     - 0
+     - 0.101 (flow)
+     - 0, in the first route and afresh
+     - 0
+     - 544,367
+   * - `signoff-16 <compact.rst>`_
+     - whole sign-off of the compact derivative with ``--record`` at dd4b7bb, SIGNOFF PASS
+     - 1.096
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 544,367
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
 in about 200 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows the
 140 MHz grade of signoff-140 (in ``grade_140.rst``). ``milksnake_metal_layout.png`` shows revision C of
 metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5 east-west
-(in ``revision_c.rst``). The open and weak points of the released configurations are listed in
+(in ``revision_c.rst``). ``milksnake_compact_layout.png`` (in ``compact.rst``) shows the compact
+derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksnake_compact_congestion.png`` (in
+``compact_place_2.rst``) its placement and global route. The open and weak points of the released configurations are listed in
 ``open_points.rst``.

@@ -22,6 +22,25 @@ Routing
 - The grade's global route leaves 2 gcell edges one track over the reduced capacity (revision A has
   none). Detailed routing is clean (grade-route-10).
 
+Compact derivative
+------------------
+
+- Power rose to 24.37 mW from revision A's 24.09 mW and the wire by 3%, where the plan expected both
+  to fall: the templates spread by window bit as in revision A, and the trees below their clock gates
+  took more buffers (clock power +0.30 mW) to keep the 0.2 ns slew (signoff-16, ``compact.rst``).
+- Two tree nets stay over 0.15 ns in the global route's estimate after all five rounds of splitting;
+  the extraction reads them under the 0.2 ns limit (worst tree pin 0.181 ns at the slow corner), so the
+  margin rests on the difference between the estimate and the extraction (``compact_place_2.rst``).
+- The channel beside the exposure tables is the one region over the placer's density, 0.607 on
+  4,819 um2; it holds the clock trunks' buffers (``compact_place_2.rst``).
+- The guides' own count puts 6 Metal2 edges at macro pin rows one or three tracks over the reduced
+  capacity where the router's count has none; the router's figure is the one judged
+  (``compact_place_2.rst``, ``reports/floorplan_record.txt``).
+- The template registers are not in the middle band alone as the plan's region budget first put them:
+  the layout tool closes any region to all other cells, so the budget is held by the floorplan and the
+  placer without fences, and 311 template registers sit in the strip between the line-buffer columns
+  and 345 in the window region.
+
 ECOs and spares
 ---------------
 
@@ -44,5 +63,5 @@ Verification
   is a cycle that the specification leaves open (STATUS.IDLE, and BRESP and RRESP while their valid
   is low); and redundant terms of the stream control.
 - The interface timings are moved by one cycle only by ``make bench-timing-shifts``, which is outside
-  CI and last ran at f638103 (release 1.1), before the tests that release 1.3 added.
+  CI; it runs on each release's RTL and bench (bench-shifts-2, ``release_1_4.rst``).
 - The upper bound of 8 s_axi_aclk cycles on table refusals after a reset is not tested.

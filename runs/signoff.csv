@@ -33,6 +33,23 @@ milksnake_140,setup_slack_ns,0.101162
 milksnake_140,synth_cells,22921
 milksnake_140,timed_endpoints,24439
 milksnake_140,wire_length_um,2.08975e+06
+milksnake_compact,bench_latency_cycles,16
+milksnake_compact,bench_line_cycles,2050
+milksnake_compact,bench_stream_end_ns,633660
+milksnake_compact,bench_stream_start_ns,355544
+milksnake_compact,cell_area_um2,544367
+milksnake_compact,core_area_um2,2.33042e+06
+milksnake_compact,die_area_um2,2.39908e+06
+milksnake_compact,excepted_endpoints,4786
+milksnake_compact,exceptions,7
+milksnake_compact,hold_slack_ns,0.058258
+milksnake_compact,max_delays_ns,48.474
+milksnake_compact,period_ns,8.474
+milksnake_compact,power_mw,24.3699
+milksnake_compact,setup_slack_ns,1.09628
+milksnake_compact,synth_cells,22818
+milksnake_compact,timed_endpoints,24439
+milksnake_compact,wire_length_um,2.13756e+06
 milksnake_eco,bench_latency_cycles,16
 milksnake_eco,bench_line_cycles,2050
 milksnake_eco,bench_stream_end_ns,633660

@@ -61,7 +61,7 @@ foreach {-> inst master} [regexp -all -inline {\n\s*- (\S+) (\S+)} $components] 
 set core_area [expr {[microns [expr {$core_right - $core_left}]] * [microns [expr {$core_top - $core_bottom}]]}]
 set utilization [expr {$cell_area / $core_area}]
 report utilization [expr {abs($utilization - $core_utilization) <= 0.01}] \
-    [format "%.1f%% of the core at floorplan, aim %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+    [format "%.1f%% of the core at floorplan, aim %.1f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 set ratio [expr {double($core_right - $core_left) / ($core_top - $core_bottom)}]
 report outline [expr {abs($ratio - $core_aspect) <= 0.05}] [format "core %.1f x %.1f um, %.3f:1" \
     [microns [expr {$core_right - $core_left}]] [microns [expr {$core_top - $core_bottom}]] $ratio]

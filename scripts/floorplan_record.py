@@ -249,10 +249,16 @@ def region_boxes(boxes, core):
     east_column_left = min(boxes["LB1"][0], boxes["LB3"][0])
     east_column_right = max(boxes["LB1"][2], boxes["LB3"][2])
     exposure_right = max(boxes["EXP0"][2], boxes["EXP1"][2])
+    # The strip between the two columns of line buffers is a closed corridor where it is narrow (revision
+    # A) and a region of cells where the east column stands against the core's edge (the compact
+    # derivative). The east strip is left out where the east column leaves none.
+    between = "corridor" if east_column_left - west_column_right < 150 * 1000 else "strip between the columns"
+    strips = [("east strip", (east_column_right, row_2_bottom, core[2], core[3]))] \
+        if core[2] - east_column_right > 1000 else []
     return [
         ("north register channel", (core[0], row_2_top, east_column_right, row_1_bottom)),
-        ("corridor", (west_column_right, row_2_bottom, east_column_left, core[3])),
-        ("east strip", (east_column_right, row_2_bottom, core[2], core[3])),
+        (between, (west_column_right, row_2_bottom, east_column_left, core[3])),
+        *strips,
         ("middle band east of TAG", (boxes["TAG"][2], bank_top, core[2], row_2_bottom)),
         ("window region", (core[0], boxes["EXP1"][3], lane_left[0], boxes["TAG"][1])),
         ("modulator strip", (core[0], core[1], lane_left[0], boxes["EXP0"][1])),
@@ -344,14 +350,24 @@ def cut_lines(boxes, core, die, grid):
 
     bank_top = max(boxes[f"L{lane}.1{column}"][3] for lane in (0, 1) for column in "01")
     row_2_bottom = min(boxes["LB2"][1], boxes["LB3"][1])
-    return [
+    lines = [
         ("row 2 bottom", "horizontal", above(row_2_bottom, y_edges), die[0], die[2]),
         ("upper bank row top", "horizontal", below(bank_top, y_edges), die[0], die[2]),
         ("TAG east edge, middle band", "vertical", above(boxes["TAG"][2] - 1, x_edges), bank_top, row_2_bottom),
         ("LB0 east edge, middle band", "vertical", above(boxes["LB0"][2] - 1, x_edges), bank_top, row_2_bottom),
-        ("LB1 east edge, middle band", "vertical", above(boxes["LB1"][2] - 1, x_edges), bank_top, row_2_bottom),
-        ("LB1 east edge, whole height", "vertical", above(boxes["LB1"][2] - 1, x_edges), die[1], die[3]),
     ]
+    # Where the east column stands against the core's edge, the cuts follow its west edge instead.
+    if core[2] - boxes["LB1"][2] > 1000:
+        lines += [
+            ("LB1 east edge, middle band", "vertical", above(boxes["LB1"][2] - 1, x_edges), bank_top, row_2_bottom),
+            ("LB1 east edge, whole height", "vertical", above(boxes["LB1"][2] - 1, x_edges), die[1], die[3]),
+        ]
+    else:
+        lines += [
+            ("LB1 west edge, middle band", "vertical", below(boxes["LB1"][0] + 1, x_edges), bank_top, row_2_bottom),
+            ("LB1 west edge, whole height", "vertical", below(boxes["LB1"][0] + 1, x_edges), die[1], die[3]),
+        ]
+    return lines
 
 
 # Split a line at the macros that it crosses and at the core edges. A sliver shorter than a track pitch

@@ -5,8 +5,9 @@ press controller, one per colour separation. It takes a screened contone
 stream of two pixels per clock, corrects dot gain by tone, local coverage
 (a 5x5 window with 36 programmable templates) and screen, and sends two
 12-bit laser pulse codes per clock to the imaging head. It is a flat block
-in IHP SG13G2 at 118 MHz, with a 140 MHz speed grade, 15 SRAM macros and an
-AXI4-Lite port for its tables and registers.
+in IHP SG13G2 at 118 MHz, with a 140 MHz speed grade and a compact
+derivative in 20% less die, 15 SRAM macros and an AXI4-Lite port for its
+tables and registers.
 
 ![routed layout of revision A](runs/milksnake_layout.png)
 
@@ -14,70 +15,73 @@ Revision A is the design as built by the flow. Revision B adds a residual
 clamp as a functional ECO on revision A's routed layout, and revision C
 makes ERROR_COUNT saturate and CONFIG read REVISION 2 as a metal-only ECO
 on revision B's. The 140 MHz grade (`milksnake_140`) is revision A's RTL
-laid out anew at 7.142 ns on the same floorplan. `doc/plan.rst` describes
+laid out anew at 7.142 ns on the same floorplan. The compact derivative
+(`milksnake_compact`) is revision A's RTL at 118 MHz laid out anew in a die
+of at most 2,400,000 um2 (`runs/compact.rst`). `doc/plan.rst` describes
 each, and `doc/interface.rst` gives the ports and registers.
 
 ## Targets and results
 
 Each figure names its run. signoff-11 to signoff-14 are the whole
 sign-offs of revisions A, B and C and the grade with `--record`, at
-commit a43e934 (`runs/release_1_3.rst`); the other runs are listed in
-`runs/README.rst`. Slack is sign-off's, with its own
+commit a43e934 (`runs/release_1_3.rst`), and signoff-16 that of the
+compact derivative at dd4b7bb (`runs/compact.rst`); the other runs are
+listed in `runs/README.rst`. Slack is sign-off's, with its own
 extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold.
 
-| target | specification | revision A | revision B | revision C | 140 MHz grade | run |
-|---|---|---|---|---|---|---|
-| line period, source always valid | <= 2,079 cycles | 2,050 | 2,050 | 2,050 | 2,050 | bench `test=workload` |
-| latency, last input pixel of a window to its pulse code | <= 18 cycles | 16 | 16 | 16 | 16 | bench `test=workload` |
-| ERROR_COUNT past 65,535 framing errors; CONFIG[11:8] REVISION | revision C: holds at 0xFFFF; reads 2 | wraps; 0 | wraps; 0 | 0xFFFF; 2 | wraps; 0 | bench `test=counters` of each revision |
-| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | signoff-11, -12, -13, -14 |
-| setup slack | >= 0 | +1.068 ns | +0.235 ns | +0.234 ns | +0.101 ns | signoff-11, -12, -13, -14 |
-| hold slack, both modes | >= 0 | +0.076 ns | +0.054 ns | +0.054 ns | +0.067 ns | signoff-11, -12, -13, -14 |
-| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 2.08 ns (flow) | 0.41 ns (flow), 0.235 ns (sign-off) | as revision B (not touched) | 1.47 ns (flow) | closure-1, eco-2, grade-route-10 |
-| SRAM reads at 140 MHz | >= 0 | | | | +0.10 ns (512x64, flow), sign-off setup as above | grade-route-10 |
-| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 215 (196 added, 19 moved; 91 removed, 49 resized) | 0 (7 spare gates taken, 36 nets rerouted) | | signoff-5, -9 |
-| core clock insertion | <= 3.0 ns | 1.76 ns | 1.76 ns | 1.76 ns | 1.75 ns (registers), 1.90 ns (latest pin, own check) | signoff-11, -12, -13, -14; own clock-tree-check |
-| clock skew, registers | <= 0.6 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.156 ns | signoff-11, -12, -13, -14 |
-| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.324 ns | 0.325 ns | 0.324 ns | 0.538 ns (SRAM advance included) | own clock-tree-check, each corner's RC |
-| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.175 ns (slow) | 0.175 ns (slow) | 0.175 ns (slow) | 0.162 ns (slow) | own clock-tree-check, each corner's RC |
-| SRAM read-data load, slow corner | <= 64 fF | 32.9 fF | 32.9 fF | 32.9 fF | 30.2 fF | own clock-tree-check |
-| TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | own gds-check |
-| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 2 edges (1 over each) | closure-1, metal-1, grade-route-10 |
-| utilization at floorplan | 53% | 52.9% | same layout | same layout | 52.9% | check-floorplan |
-| outline | near 1.6:1, die <= 3,004,000 um2 | core 2,162.4 x 1,353.2 um (1.598:1), die 3,003,028 um2 | same | same | same | signoff-4, -9, -140 |
-| size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized, 29,970 placed | 22,875 synthesized, 30,075 placed | 22,854 synthesized, 30,075 placed | 22,921 synthesized, 30,098 placed | signoff-11, -12, -13, -14 |
-| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.099% | 0.099% | 0.099% | 0.137% | signoff-11, -12, -13, -14 |
-| power, workload at the grade's period | recorded | 24.1 mW | 24.1 mW | 24.1 mW | 29.3 mW | signoff-11, -12, -13, -14 |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | signoff-11, -12, -13, -14 |
-| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | signoff-11, -12, -13, -14 |
-| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff-11, -12, -13, -14 |
-| mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | mutants-1 |
+| target | specification | revision A | revision B | revision C | 140 MHz grade | compact | run |
+|---|---|---|---|---|---|---|---|
+| line period, source always valid | <= 2,079 cycles | 2,050 | 2,050 | 2,050 | 2,050 | 2,050 | bench `test=workload` |
+| latency, last input pixel of a window to its pulse code | <= 18 cycles | 16 | 16 | 16 | 16 | 16 | bench `test=workload` |
+| ERROR_COUNT past 65,535 framing errors; CONFIG[11:8] REVISION | revision C: holds at 0xFFFF; reads 2 | wraps; 0 | wraps; 0 | 0xFFFF; 2 | wraps; 0 | wraps; 0 | bench `test=counters` of each revision |
+| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | signoff-11, -12, -13, -14, -16 |
+| setup slack | >= 0 | +1.068 ns | +0.235 ns | +0.234 ns | +0.101 ns | +1.096 ns | signoff-11, -12, -13, -14, -16 |
+| hold slack, both modes | >= 0 | +0.076 ns | +0.054 ns | +0.054 ns | +0.067 ns | +0.058 ns | signoff-11, -12, -13, -14, -16 |
+| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 2.08 ns (flow) | 0.41 ns (flow), 0.235 ns (sign-off) | as revision B (not touched) | 1.47 ns (flow) | 2.41 ns (flow) | closure-1, eco-2, grade-route-10, compact-place-2 |
+| SRAM reads at 140 MHz | >= 0 | | | | +0.10 ns (512x64, flow), sign-off setup as above |  | grade-route-10 |
+| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 215 (196 added, 19 moved; 91 removed, 49 resized) | 0 (7 spare gates taken, 36 nets rerouted) |  | | signoff-5, -9 |
+| core clock insertion | <= 3.0 ns | 1.76 ns | 1.76 ns | 1.76 ns | 1.75 ns (registers), 1.90 ns (latest pin, own check) | 1.63 ns (registers), 1.87 ns (latest pin, own check) | signoff-11, -12, -13, -14, -16; own clock-tree-check |
+| clock skew, registers | <= 0.6 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.156 ns | 0.267 ns | signoff-11, -12, -13, -14, -16 |
+| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.324 ns | 0.325 ns | 0.324 ns | 0.538 ns (SRAM advance included) | 0.441 ns | own clock-tree-check, each corner's RC |
+| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.175 ns (slow) | 0.175 ns (slow) | 0.175 ns (slow) | 0.162 ns (slow) | 0.181 ns (slow) | own clock-tree-check, each corner's RC |
+| SRAM read-data load, slow corner | <= 64 fF | 32.9 fF | 32.9 fF | 32.9 fF | 30.2 fF | 12.3 fF | own clock-tree-check |
+| TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | 39, all 6 um | own gds-check |
+| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 2 edges (1 over each) | 0 | closure-1, metal-1, grade-route-10, compact-place-2 |
+| utilization at floorplan | 53%; 66.5% for the compact derivative | 52.9% | same layout | same layout | 52.9% | 66.4% (its own aim 66.5%) | check-floorplan, compact-check-floorplan |
+| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact derivative | core 2,162.4 x 1,353.2 um (1.598:1), die 3,003,028 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | signoff-4, -9, -140, -16 |
+| size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized, 29,970 placed | 22,875 synthesized, 30,075 placed | 22,854 synthesized, 30,075 placed | 22,921 synthesized, 30,098 placed | 22,818 synthesized, 30,190 placed | signoff-11, -12, -13, -14, -16 |
+| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.099% | 0.099% | 0.099% | 0.137% | 0.109% | signoff-11, -12, -13, -14, -16 |
+| power, workload at the grade's period | recorded | 24.1 mW | 24.1 mW | 24.1 mW | 29.3 mW | 24.4 mW | signoff-11, -12, -13, -14, -16 |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | signoff-11, -12, -13, -14, -16 |
+| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | signoff-11, -12, -13, -14, -16 |
+| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | signoff-11, -12, -13, -14, -16 |
+| mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | not run (revision A's RTL and bench) | mutants-1 |
 
 ## Status
 
-Release 1.3 is commit a43e934. From a clean checkout beside the locked
-limits, `make signoff` rebuilt all four configurations, printed the same
-md5 of their final DEFs as release 1.2, and gave SIGNOFF PASS on each, with
-every own check passing and each bad case failing (signoff-15,
-`runs/release_1_3.rst`). `signoff run --release` passed on all four
-(release-5), and `make handoff` wrote all four sets of views. Continuous
-integration passed 22 of 22 steps at a43e934 in 9 min 49 s.
+Release 1.3 is commit a43e934 (signoff-15, release-5, `runs/release_1_3.rst`).
+Since then the compact derivative is signed off: signoff-16 gave SIGNOFF
+PASS on `signoff/milksnake_compact.toml` at dd4b7bb, with every own check
+of the derivative passing and each bad case failing, and revisions A, B
+and C and the grade still rebuild byte for byte. Release 1.4, which signs
+off all five from a clean checkout, is not yet made.
 
-Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1)
-and revision C (release 1.2), each signed off with its own checks and
-views, and in release 1.3:
+Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
+revision C (release 1.2), the mutant answers, the IR drop at the chip's
+feed points and CI in lanes (release 1.3), and since then:
 
-- every survivor of sign-off's mutant draws (the standard one and seeds 1
-  to 5, on all four configurations) has a test or a written reason
-  (`runs/mutants_1.rst`);
-- the static IR drop is judged with the rails fed only at the chip's
-  TopVia2 crossings, at their worst place (`runs/power_grid.rst`);
-- the clock-tree check's extraction is keyed to content, and CI runs in
-  lanes side by side.
+- the compact derivative in a die of 2,399,080 um2 at 118 MHz, with its
+  floorplan record, trials and comparison with revision A
+  (`runs/compact_place_1.rst`, `runs/compact_place_2.rst`,
+  `runs/compact.rst`);
+- the lines that read the LEF views are in one script,
+  `scripts/read_views.tcl`.
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
+- the compact derivative's power (24.4 mW) and wire length came out above
+  revision A's, where the plan expected them to fall;
 - the grade's SRAM reads close by useful skew with little margin (setup
   +0.101 ns, 0.538 of 0.6 ns skew), and its global route leaves 2 gcell
   edges one track over the reduced capacity;
@@ -86,8 +90,7 @@ Open, with the figures and causes in `runs/open_points.rst`:
   (`runs/mutants_1.rst`), among them `access_write` without reset in every
   standard draw;
 - revision C's proof bad case with the count gating undone ends with no
-  answer rather than a counterexample, and 69 spare gates remain far from
-  the counters and the read path.
+  answer rather than a counterexample.
 
 ## Using it
 
@@ -99,11 +102,12 @@ in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A and the grade through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, and the feed-point and extraction checks, in five lanes side by side |
-| `make gds`, `make eco-gds`, `make metal-gds`, `make grade-gds` | revisions A, B and C and the 140 MHz grade to GDS; any other target runs for them as `eco-`, `metal-` or `grade-TARGET` |
-| `make handoff` | the views of all four in `build/handoff/` |
-| `make signoff` | rebuilds all four from a clean checkout, prints the md5 of their final DEFs, and runs each whole sign-off and the own checks |
-| `make feed-points` | writes the IR drop's feed points from revision A's final DEF (`eco-`, `metal-`, `grade-feed-points` for the others) |
+| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A, the grade and the compact derivative through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, and the feed-point and extraction checks, in five lanes side by side |
+| `make gds`, `make eco-gds`, `make metal-gds`, `make grade-gds`, `make compact-gds` | revisions A, B and C, the 140 MHz grade and the compact derivative to GDS; any other target runs for them as `eco-`, `metal-`, `grade-` or `compact-TARGET` |
+| `make handoff` | the views of all five in `build/handoff/` |
+| `make signoff` | rebuilds all five from a clean checkout, prints the md5 of their final DEFs, and runs each whole sign-off and the own checks |
+| `make feed-points` | writes the IR drop's feed points from revision A's final DEF (`eco-`, `metal-`, `grade-`, `compact-feed-points` for the others) |
+| `make compact-floorplan-record`, `make compact-spare-report` | the derivative's region densities, nets across cuts and congestion picture, and its spare cells |
 
 Make `build/` a link to a folder outside the checkout if you like; every
 generated file goes there.
