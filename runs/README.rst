@@ -318,6 +318,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0
      - 0
      - 544,367
+   * - `signoff-17, release-6 and bench-shifts-2 <release_1_4.rst>`_
+     - clean rebuild and release runs of all five at 26862a9, release 1.4; interface timing shifts
+     - 1.068, 0.235, 0.234, 0.101 and 1.096
+     - 0
+     - 0.076, 0.054, 0.054, 0.067 and 0.058
+     - 0, 0, incremental, 2 edges and 0
+     - 0
+     - 540,980, 542,244, 542,244, 545,697 and 544,367
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

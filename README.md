@@ -60,23 +60,26 @@ extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 
 ## Status
 
-Release 1.3 is commit a43e934 (signoff-15, release-5, `runs/release_1_3.rst`).
-Since then the compact derivative is signed off: signoff-16 gave SIGNOFF
-PASS on `signoff/milksnake_compact.toml` at dd4b7bb, with every own check
-of the derivative passing and each bad case failing, and revisions A, B
-and C and the grade still rebuild byte for byte. Release 1.4, which signs
-off all five from a clean checkout, is not yet made.
+Release 1.4 is commit 26862a9. From a clean checkout beside the locked
+limits, `make signoff` rebuilt all five configurations, printed the md5 of
+their final DEFs (the four released ones as in release 1.3), and gave
+SIGNOFF PASS on each, with every own check passing and each bad case
+failing: 74 passed, 0 failed (signoff-17, `runs/release_1_4.rst`).
+`signoff run --release` passed on all five (release-6), and `make handoff`
+wrote all five sets of views. Continuous integration passed 28 of 28 steps
+(`runs/release_1_4.rst`).
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
-feed points and CI in lanes (release 1.3), and since then:
+feed points and CI in lanes (release 1.3), and in release 1.4:
 
-- the compact derivative in a die of 2,399,080 um2 at 118 MHz, with its
-  floorplan record, trials and comparison with revision A
-  (`runs/compact_place_1.rst`, `runs/compact_place_2.rst`,
+- the compact derivative in a die of 2,399,080 um2 at 118 MHz, signed off
+  (signoff-16, -17), with its floorplan record, trials and comparison with
+  revision A (`runs/compact_place_1.rst`, `runs/compact_place_2.rst`,
   `runs/compact.rst`);
-- the lines that read the LEF views are in one script,
-  `scripts/read_views.tcl`.
+- the interface timing shifts run again on the release's RTL and bench,
+  all 14 caught (bench-shifts-2), and the lines that read the LEF views
+  are in one script, `scripts/read_views.tcl`.
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
