@@ -94,3 +94,12 @@ through placement, the proof, the early sign-off, the floorplan check with its b
    ci: lanes took 560 s
    28 passed, 0 failed
 
+
+At fddedad, the commit that records these runs, ``.ci/run`` on a clean clone passed 28 of 28 steps in
+11 min 12 s (the lanes 670 s) with the machine otherwise idle::
+
+   ci: bench passed after 648 s
+   ci: eco-bench passed after 661 s
+   ci: metal-bench passed after 670 s
+   ci: lanes took 670 s
+   28 passed, 0 failed

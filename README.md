@@ -66,8 +66,8 @@ their final DEFs (the four released ones as in release 1.3), and gave
 SIGNOFF PASS on each, with every own check passing and each bad case
 failing: 74 passed, 0 failed (signoff-17, `runs/release_1_4.rst`).
 `signoff run --release` passed on all five (release-6), and `make handoff`
-wrote all five sets of views. Continuous integration passed 28 of 28 steps
-(`runs/release_1_4.rst`).
+wrote all five sets of views. Continuous integration passed 28 of 28 steps,
+in 9 min 22 s at c76b500 and 11 min 12 s at fddedad (`runs/release_1_4.rst`).
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
