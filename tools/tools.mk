@@ -93,3 +93,28 @@ define equivalence_against
 	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 endef
+
+# SRAM access counts on the workload, RTL in four states with the monitor of tests/power bound to the
+# SRAM wrappers: $(call sram_reads_run,file list,log,period in ns).
+SRAM_READS_SIMULATOR = poppy sim -nospecify --threads 1
+define sram_reads_run
+	@mkdir -p $(dir $(2))
+	@echo "simulation: workload on $(1) with the SRAM monitor"
+	@start=$$(date +%s); \
+	$(SRAM_READS_SIMULATOR) -f $(1) --top milksnake_tb --seed 1 +test=workload +seed=1 +period_ns=$(3) > $(2) 2>&1 \
+	    || { tail -20 $(2); echo "simulation: workload failed, see $(2)"; exit 1; }; \
+	echo "simulation: workload took $$(( $$(date +%s) - start )) s"
+endef
+
+# RTL simulation of the lockstep bench, in four states
+LOCKSTEP_SIMULATOR = poppy sim -nospecify --timescale 1ns/1ps --threads 1
+LOCKSTEP_TIMEOUT = 900
+
+# Run the lockstep bench once, as a shell command: $(call lockstep_run,file list,seed,log,plusargs).
+# It succeeds only when the simulator exits 0 and the log ends the run with LOCKSTEP PASS.
+define lockstep_run
+{ timeout $(LOCKSTEP_TIMEOUT) $(LOCKSTEP_SIMULATOR) -f $(1) --top lockstep_tb --seed $(2) +seed=$(2) $(4) \
+    > $(3) 2>&1; status=$$?; \
+  grep -E '^LOCKSTEP (PASS|FAIL)' $(3) || { tail -15 $(3); echo "lockstep: no result in $(3), exit $$status"; }; \
+  [ $$status -eq 0 ] && grep -q '^LOCKSTEP PASS' $(3) && ! grep -q '^LOCKSTEP FAIL' $(3); }
+endef
