@@ -501,7 +501,7 @@ CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad f
     metal-equivalence-bad-read metal-feed-points-check
 CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
     compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
-    compact-utilization-bad
+    compact-utilization-bad lp-lockstep-short lp-lockstep-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
@@ -808,3 +808,197 @@ $(COMPACT_BUILD)/design.json: $(call stamp,compact_design,$(call hash,$(DESIGN_J
 # the whole sign-off of the derivative
 compact-signoff: compact-gds
 	signoff run signoff/milksnake_compact.toml -j $(NUM_THREADS) --out $(COMPACT_BUILD)/signoff
+
+# Power by phase
+# The phase measurement runs sign-off's power check on the final layout three times, over the whole
+# workload and in the windows before and after its stream start, through configurations that differ
+# from CONFIG in the [power] window alone. The report then sums each run by unit and by register.
+PHASE_OUT ?= $(BUILD)/phase
+PHASE_NAME = $(basename $(notdir $(CONFIG)))
+PHASE_FOLDERS ?= $(PHASE_OUT)/idle $(PHASE_OUT)/stream $(PHASE_OUT)/whole
+.PHONY: phase-power phase-power-report phase-power-check phase-power-check-bad compact-phase-power register-activity-bad sram-reads \
+    sram-reads-bad
+
+phase-power:
+	@mkdir -p $(PHASE_OUT)
+	python3 scripts/phase_config.py $(CONFIG) idle $(PHASE_OUT)/$(PHASE_NAME)_idle.toml
+	python3 scripts/phase_config.py $(CONFIG) stream $(PHASE_OUT)/$(PHASE_NAME)_stream.toml
+	signoff run $(PHASE_OUT)/$(PHASE_NAME)_idle.toml --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/idle
+	signoff run $(PHASE_OUT)/$(PHASE_NAME)_stream.toml --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/stream
+	signoff run $(CONFIG) --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/whole
+	@$(MAKE) --no-print-directory phase-power-report PHASE_OUT=$(PHASE_OUT)
+
+# Units and registers first, then the consistency of the windows with the whole run without the macro
+# group. The check on the total, phase-power-check, fails on every layout so far and is listed open in
+# runs/open_points.rst: the SRAMs' when conditions make sign-off's macro figure no mean of its windows.
+phase-power-report:
+	python3 scripts/power_units.py $(PHASE_FOLDERS)
+	python3 scripts/register_activity.py $(PHASE_FOLDERS)
+	python3 scripts/phase_power.py --without-macros $(PHASE_FOLDERS)
+phase-power-check:
+	python3 scripts/phase_power.py $(PHASE_FOLDERS)
+
+compact-phase-power: compact-gds
+	@$(MAKE) --no-print-directory phase-power CONFIG=signoff/milksnake_compact.toml PHASE_OUT=$(COMPACT_BUILD)/phase
+
+# Both consistency checks must pass on a consistent set of windows and fail once their durations are swapped.
+phase-power-check-bad:
+	@mkdir -p $(BAD_CASE)
+	@python3 tests/cases/phase_swapped.py tests/cases/phase_power $(BAD_CASE)/phase_swapped
+	@for part in --total --without-macros; do \
+	    option=$${part#--total}; \
+	    python3 scripts/phase_power.py $$option tests/cases/phase_power/idle tests/cases/phase_power/stream \
+	        tests/cases/phase_power/whole > $(BAD_CASE)/phase_power_good.log \
+	        || { cat $(BAD_CASE)/phase_power_good.log; echo "phase-power-check-bad: the consistent case failed"; exit 1; }; \
+	    if python3 scripts/phase_power.py $$option $(BAD_CASE)/phase_swapped/idle $(BAD_CASE)/phase_swapped/stream \
+	        $(BAD_CASE)/phase_swapped/whole > $(BAD_CASE)/phase_power_bad.log; then \
+	        cat $(BAD_CASE)/phase_power_bad.log; echo "phase-power-check-bad: the check passed swapped durations"; exit 1; fi; \
+	    grep -E '^phase_power: weighted' $(BAD_CASE)/phase_power_bad.log; \
+	done
+	@echo "phase-power-check-bad: the check failed as it must"
+
+# The register table must fail on an activity file that lacks one register's clock pin.
+register-activity-bad:
+	@mkdir -p $(BAD_CASE)/activity_gap/activity $(BAD_CASE)/activity_gap/power
+	@perl tests/cases/activity_clock_gap.pl < $(lastword $(PHASE_FOLDERS))/activity/activity.tcl \
+	    > $(BAD_CASE)/activity_gap/activity/activity.tcl
+	@cp $(lastword $(PHASE_FOLDERS))/power/instances.tsv $(BAD_CASE)/activity_gap/power/
+	@if python3 scripts/register_activity.py --netlist $(lastword $(PHASE_FOLDERS))/layout/final.v \
+	    $(BAD_CASE)/activity_gap > $(BAD_CASE)/activity_gap.log 2>&1; then \
+	    cat $(BAD_CASE)/activity_gap.log; echo "register-activity-bad: the table passed a register without CLK"; exit 1; fi
+	@grep '^FAIL' $(BAD_CASE)/activity_gap.log
+	@echo "register-activity-bad: the table failed as it must"
+
+# SRAM reads per cycle
+# The locked testbench's workload runs on the RTL of DESIGN_JSON, with a monitor bound to the SRAM wrappers
+# that counts reads, writes and reads of the last address read, before and after the stream start.
+SRAM_READS = $(BUILD)/sram_reads
+SRAM_MONITOR = tests/power/sram_monitor.sv tests/power/sram_monitor_bind.sv
+define sram_file_list
+	@mkdir -p $(dir $(2))
+	@{ for model in $(CELL_MODELS); do echo "-v $$model"; done; \
+	    jq -r '(.bench.inc[] | "+incdir+" + .), .files[], .bench.files[]' $(DESIGN_JSON); \
+	    for file in $(1); do echo $$file; done; } > $(2)
+endef
+sram-reads:
+	$(call sram_file_list,$(SRAM_MONITOR),$(SRAM_READS)/files.f)
+	$(call sram_reads_run,$(SRAM_READS)/files.f,$(SRAM_READS)/workload.log,$(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON)))
+	python3 scripts/sram_reads.py $(SRAM_READS)/workload.log
+
+# The table must fail on a run without the monitor's binding.
+sram-reads-bad:
+	$(call sram_file_list,tests/power/sram_monitor.sv,$(BAD_CASE)/sram_unbound/files.f)
+	$(call sram_reads_run,$(BAD_CASE)/sram_unbound/files.f,$(BAD_CASE)/sram_unbound/workload.log,$(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON)))
+	@if python3 scripts/sram_reads.py $(BAD_CASE)/sram_unbound/workload.log > $(BAD_CASE)/sram_unbound/table.log; then \
+	    cat $(BAD_CASE)/sram_unbound/table.log; echo "sram-reads-bad: the table passed a run without the monitor"; exit 1; fi
+	@cat $(BAD_CASE)/sram_unbound/table.log
+	@echo "sram-reads-bad: the table failed as it must"
+
+# Low-power derivative
+# The derivative is the compact derivative drawing less: revision A's RTL with lp/rtl.patch applied to a
+# copy, built in a folder of its own through the same stages with the settings of flow/compact.tcl and then
+# flow/lp.tcl, and signed off under signoff/milksnake_lp.toml. Any target of the flow runs for it as
+# lp-TARGET.
+LP_BUILD = build/lp
+LP_SOURCES = $(LP_BUILD)/src
+LP_PATCHES = lp/rtl.patch
+LP_SOURCES_KEY := $(call hash,$(DESIGN_JSON) $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null) $(wildcard $(LP_PATCHES)))
+LP = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_BUILD)/design.json \
+    GRADE_SETTINGS="flow/compact.tcl flow/lp.tcl" CONFIG=signoff/milksnake_lp.toml HANDOFF=$(HANDOFF_ROOT)/lp \
+    LAYOUT_PICTURE=runs/milksnake_lp_layout.png PLACED_PICTURE=runs/milksnake_lp_placed.png \
+    CONGESTION_PICTURE=runs/milksnake_lp_congestion.png FEED=signoff/feed/milksnake_lp.toml
+LP_CHECKS = $(OWN_CHECKS) utilization-bad
+LP_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
+    picture layout-picture floorplan-record handoff-views feed-points spare-report utilization-bad $(OWN_CHECKS)
+.PHONY: $(LP_TARGETS:%=lp-%) lp-sources lp-design lp-signoff
+
+$(LP_TARGETS:%=lp-%): lp-%: lp-design
+	@$(LP) $*
+
+# The derivative's sources are a copy of revision A's RTL and design file with the patch applied; the
+# testbench and the model stay revision A's.
+lp-sources lp-design: $(LP_BUILD)/design.json
+$(LP_BUILD)/design.json: $(call stamp,lp_sources,$(LP_SOURCES_KEY))
+	@rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
+	@cp -r rtl $(DESIGN_JSON) $(LP_SOURCES)/
+	@for patch in $(LP_PATCHES); do \
+	    echo "lp: $$patch"; \
+	    patch -s -p1 -d $(LP_SOURCES) < $$patch || exit 1; \
+	done
+	@jq --arg root $(LP_SOURCES)/ '.files |= map($$root + .) | .flow.config = "flow/lp.tcl"' \
+	    $(LP_SOURCES)/$(notdir $(DESIGN_JSON)) > $@
+	@echo "lp: sources in $(LP_SOURCES)"
+
+# the whole sign-off of the derivative
+lp-signoff: lp-gds
+	signoff run signoff/milksnake_lp.toml -j $(NUM_THREADS) --out $(LP_BUILD)/signoff
+
+# Lockstep bench
+# Revision A's RTL, with every module renamed from milksnake to ref_milksnake so that it can sit beside the
+# low-power RTL in one simulation, runs on the same random stimulus, and every output is compared in every
+# cycle. The kit's cells and macros keep their names and are shared.
+LOCKSTEP = $(LP_BUILD)/lockstep
+LOCKSTEP_REFERENCE = $(RTL_FILES:rtl/%=$(LP_BUILD)/reference/ref_%)
+LOCKSTEP_BENCH = tests/lockstep/lockstep_pkg.sv tests/lockstep/lockstep_pixel_source.sv \
+    tests/lockstep/lockstep_axi_master.sv tests/lockstep/lockstep_compare.sv tests/lockstep/lockstep_tb.sv
+LOCKSTEP_SEEDS = 1 2 3
+
+lp-reference:
+	@rm -rf $(LP_BUILD)/reference && mkdir -p $(LP_BUILD)/reference
+	@for file in $(RTL_FILES); do \
+	    sed -E 's/\<(milksnake[A-Za-z0-9_]*)/ref_\1/g' $$file > $(LP_BUILD)/reference/ref_$$(basename $$file) || exit 1; \
+	done
+	@if grep -hE '^\s*(module|package|interface)\s+milksnake' $(LOCKSTEP_REFERENCE); then \
+	    echo "lp-reference: a name kept its revision A spelling"; exit 1; fi
+	@echo "lp-reference: $(words $(LOCKSTEP_REFERENCE)) files of revision A renamed in $(LP_BUILD)/reference"
+
+# List the files of one lockstep run: $(call lockstep_files,low-power source folder,list).
+define lockstep_files
+	@mkdir -p $(dir $(2))
+	@{ printf '%s\n' $(CELL_MODELS) $(LOCKSTEP_REFERENCE); \
+	   jq -r '.files[]' $(1)/$(notdir $(DESIGN_JSON)) | sed 's|^|$(1)/|'; \
+	   printf '%s\n' $(LOCKSTEP_BENCH); } > $(2)
+endef
+
+# The seeds run side by side, one thread each.
+lp-lockstep: lp-sources lp-reference
+	$(call lockstep_files,$(LP_BUILD)/src,$(LOCKSTEP)/files.f)
+	@rm -f $(LOCKSTEP)/seed_*.result; \
+	start=$$(date +%s); \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    ( if $(call lockstep_run,$(LOCKSTEP)/files.f,$$seed,$(LOCKSTEP)/seed_$$seed.log,); \
+	      then echo passed > $(LOCKSTEP)/seed_$$seed.result; else echo failed > $(LOCKSTEP)/seed_$$seed.result; fi ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	    if grep -q passed $(LOCKSTEP)/seed_$$seed.result 2>/dev/null; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "lockstep: seed $$seed failed, see $(LOCKSTEP)/seed_$$seed.log"; fi; \
+	done; \
+	echo "lockstep: $$(( $$(date +%s) - start )) s"; \
+	echo "lockstep: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# one seed with fewer episodes, for continuous integration
+lp-lockstep-short: lp-sources lp-reference
+	$(call lockstep_files,$(LP_BUILD)/src,$(LOCKSTEP)/files.f)
+	@start=$$(date +%s); \
+	$(call lockstep_run,$(LOCKSTEP)/files.f,1,$(LOCKSTEP)/short.log,+short); status=$$?; \
+	echo "lockstep: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The lockstep must fail on the low-power RTL with a planted difference.
+LOCKSTEP_PLANTED = $(LP_BUILD)/planted
+PLANTED_PATCH ?= tests/cases/lp_planted_difference.patch
+lp-lockstep-bad: lp-sources lp-reference
+	@rm -rf $(LOCKSTEP_PLANTED) && mkdir -p $(LOCKSTEP_PLANTED)
+	@cp -r $(LP_BUILD)/src $(LOCKSTEP_PLANTED)/src
+	@patch -s -p1 -d $(LOCKSTEP_PLANTED)/src < $(PLANTED_PATCH) \
+	    || { echo "lp-lockstep-bad: the planted difference does not apply to the low-power RTL"; exit 1; }
+	$(call lockstep_files,$(LOCKSTEP_PLANTED)/src,$(LOCKSTEP_PLANTED)/files.f)
+	@if $(call lockstep_run,$(LOCKSTEP_PLANTED)/files.f,1,$(LOCKSTEP_PLANTED)/seed_1.log,+short); then \
+	    echo "lp-lockstep-bad: the lockstep passed a planted difference"; exit 1; fi
+	@grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_PLANTED)/seed_1.log \
+	    || { echo "lp-lockstep-bad: the run ended without a lockstep result"; exit 1; }
+	@echo "lp-lockstep-bad: the lockstep failed as it must"
+.PHONY: lp-reference lp-lockstep lp-lockstep-short lp-lockstep-bad

@@ -2,9 +2,11 @@
 
 source flow/settings.tcl
 
-# A speed grade's own settings follow and override the base settings.
+# A configuration's own settings follow and override the base settings, in the order given.
 if {[info exists ::env(GRADE_SETTINGS)]} {
-    source $::env(GRADE_SETTINGS)
+    foreach settings $::env(GRADE_SETTINGS) {
+        source $settings
+    }
 }
 
 set flow_dir $::env(FLOW_DIR)

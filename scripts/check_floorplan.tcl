@@ -5,8 +5,10 @@ set placed_def $::env(PLACED_DEF)
 source flow/settings.tcl
 
 # Apply the configuration's settings over the base settings, as the flow does.
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-    source $::env(GRADE_SETTINGS)
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach settings $::env(GRADE_SETTINGS) {
+        source $settings
+    }
 }
 source scripts/read_views.tcl
 
