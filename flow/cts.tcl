@@ -166,6 +166,11 @@ if {$gate_drive_distance ne ""} {
     detailed_placement
     puts "buffered $moved clock gates beside the gate"
 }
+# Where the settings bound it, the clusters that the taps' trees drive, clock gates among them, span at
+# most tap_cluster_span um, so that one net does not reach gates on both sides of a macro.
+if {$tap_cluster_span ne ""} {
+    lappend tree_options -sink_clustering_max_diameter $tap_cluster_span
+}
 clock_tree_synthesis -clk_nets $taps {*}$tree_options
 report_cts -out_file $reports/cts.rpt
 

@@ -16,6 +16,14 @@ detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement -max_displacement $max_displacement
+
+# Where the settings ask, repair fanout again: the setup repair's new buffers on the scan_en tree can drive
+# more loads than its fanout limit allows.
+if {$fanout_after_setup} {
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement -max_displacement $max_displacement
+}
 optimize_mirroring
 
 # check placement, supplies and constraints

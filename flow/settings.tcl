@@ -96,6 +96,8 @@ set template_region {}
 # detailed placement and repair
 set setup_margin 0.0
 set max_displacement 100
+# repair slew, load and fanout again after the setup repair
+set fanout_after_setup 0
 
 # clock tree
 # Hold is repaired at the slow and the fast corner. The kit has the fast SRAM views at -55 C only.
@@ -110,6 +112,8 @@ set trunk_strip_offset 20.0
 set trunk_rule_scale 2
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
+# widest cluster of clock pins and gates under one cell of the taps' trees, in um; empty: the tree builder's
+set tap_cluster_span {}
 set gate_fanout 6
 set gate_buffer sg13g2_buf_8
 set gate_drive_distance {}
