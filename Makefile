@@ -177,8 +177,8 @@ $(GDS): $(call stamp,gds,$(GDS_KEY)) $(FLOW)/12_final.odb
 
 # hand-off views
 # make handoff writes revision A's views, then revision B's from the ECO's layout, then the 140 MHz grade's,
-# then revision C's from the metal-only ECO's layout, then the compact derivative's, each to a folder of its
-# own.
+# then revision C's from the metal-only ECO's layout, then the compact derivative's and the low-power
+# derivative's, each to a folder of its own.
 handoff:
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory eco-gds
@@ -187,6 +187,7 @@ handoff:
 	@$(MAKE) --no-print-directory metal-gds
 	@$(REVISION_C_VIEWS) handoff-views
 	@$(MAKE) --no-print-directory compact-handoff-views
+	@$(MAKE) --no-print-directory lp-handoff-views
 
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
@@ -378,8 +379,8 @@ layout-picture: $(FLOW)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW)/12_final.def PICTURE=$(LAYOUT_PICTURE) ROUTES=1 \
 	    openroad -threads $(NUM_THREADS) -no_splash -exit -no_init scripts/picture.tcl
 
-# Rebuild revisions A, B and C, the 140 MHz grade and the compact derivative from the sources, run each whole
-# sign-off and then the project's own checks. The experiments under exp/ stay.
+# Rebuild revisions A, B and C, the 140 MHz grade, the compact derivative and the low-power derivative from
+# the sources, run each whole sign-off and then the project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad clock-tree-extraction-stale \
     scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad feed-points-check feed-points-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
@@ -387,21 +388,24 @@ METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-e
     $(METAL_VIEW_CHECKS:%=metal-%)
 signoff:
 	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name exp -exec rm -rf {} +
-	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD)
+	rm -rf $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory grade-gds
 	$(MAKE) --no-print-directory metal-gds
 	$(MAKE) --no-print-directory compact-gds
+	$(MAKE) --no-print-directory lp-gds
 	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def $(GRADE_BUILD)/12_final.def $(METAL_FLOW)/12_final.def \
-	    $(COMPACT_BUILD)/12_final.def
+	    $(COMPACT_BUILD)/12_final.def $(LP_BUILD)/12_final.def
 	@passed=0; failed=0; \
-	for revision in a b 140 c compact; do \
+	for revision in a b 140 c compact lp; do \
 	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
 	    elif [ $$revision = b ]; then config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; \
 	    elif [ $$revision = c ]; then config=signoff/milksnake_metal.toml; out=$(REVISION_C); checks="$(METAL_CHECKS)"; \
 	    elif [ $$revision = compact ]; then config=signoff/milksnake_compact.toml; out=$(COMPACT_BUILD); \
 	        checks="$(COMPACT_CHECKS:%=compact-%)"; \
+	    elif [ $$revision = lp ]; then config=signoff/milksnake_lp.toml; out=$(LP_BUILD); \
+	        checks="$(LP_CHECKS:%=lp-%)"; \
 	    else config=signoff/milksnake_140.toml; out=$(GRADE_BUILD); checks="$(OWN_CHECKS:%=grade-%)"; fi; \
 	    echo "signoff: whole run of $$config"; \
 	    if signoff run $$config -j $(NUM_THREADS) --out $$out/signoff > $$out/signoff.log 2>&1 \
@@ -501,13 +505,14 @@ CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad f
     metal-equivalence-bad-read metal-feed-points-check
 CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
     compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
-    compact-utilization-bad lp-lockstep-short lp-lockstep-bad
+    compact-utilization-bad lp-place lp-equivalence lp-early lp-check-floorplan lp-check-floorplan-bad \
+    lp-utilization-bad lp-lockstep-short lp-lockstep-bad phase-power-check-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@echo "ci: sources of revisions B and C, and the design files of the grade and the compact derivative"
-	@$(MAKE) --no-print-directory revision-c-sources grade-grade-design compact-design
+	@echo "ci: sources of revisions B and C, and the design files of the grade and both derivatives"
+	@$(MAKE) --no-print-directory revision-c-sources grade-grade-design compact-design lp-design
 	@start=$$(date +%s); \
 	lane() { \
 	    name=$$1; threads=$$2; shift 2; \
@@ -531,7 +536,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(REVISION_B) $(REVISION_B_BUILD) $(REVISION_C) $(HANDOFF_ROOT) $(GRADE_BUILD) $(COMPACT_BUILD) \
+	    $(LP_BUILD)
 
 # Revision B ECO
 # The ECO patches revision A's final database with the netlist that synthesis makes of the revision B
@@ -777,7 +783,7 @@ COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) GRADE_SETTINGS=flo
     LAYOUT_PICTURE=runs/milksnake_compact_layout.png PLACED_PICTURE=runs/milksnake_compact_placed.png \
     CONGESTION_PICTURE=runs/milksnake_compact_congestion.png FEED=signoff/feed/milksnake_compact.toml
 # the own checks of the derivative
-COMPACT_CHECKS = $(OWN_CHECKS) utilization-bad
+COMPACT_CHECKS = $(OWN_CHECKS) utilization-bad phase-power
 
 # The floorplan check must fail on the derivative's floorplan when it is held to revision A's 53% in place
 # of the derivative's own 66.5%.
@@ -823,9 +829,18 @@ phase-power:
 	@mkdir -p $(PHASE_OUT)
 	python3 scripts/phase_config.py $(CONFIG) idle $(PHASE_OUT)/$(PHASE_NAME)_idle.toml
 	python3 scripts/phase_config.py $(CONFIG) stream $(PHASE_OUT)/$(PHASE_NAME)_stream.toml
-	signoff run $(PHASE_OUT)/$(PHASE_NAME)_idle.toml --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/idle
-	signoff run $(PHASE_OUT)/$(PHASE_NAME)_stream.toml --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/stream
-	signoff run $(CONFIG) --only power -j $(NUM_THREADS) --out $(PHASE_OUT)/whole
+	@echo "phase-power: three runs of sign-off's power check side by side, logs in $(PHASE_OUT)"
+	@signoff run $(PHASE_OUT)/$(PHASE_NAME)_idle.toml --only power -j 2 --out $(PHASE_OUT)/idle \
+	    > $(PHASE_OUT)/idle.log 2>&1 & idle=$$!; \
+	signoff run $(PHASE_OUT)/$(PHASE_NAME)_stream.toml --only power -j 2 --out $(PHASE_OUT)/stream \
+	    > $(PHASE_OUT)/stream.log 2>&1 & stream=$$!; \
+	signoff run $(CONFIG) --only power -j 2 --out $(PHASE_OUT)/whole > $(PHASE_OUT)/whole.log 2>&1 & whole=$$!; \
+	failed=0; \
+	for run in idle:$$idle stream:$$stream whole:$$whole; do \
+	    wait $${run#*:} || { echo "phase-power: the $${run%:*} run failed, see $(PHASE_OUT)/$${run%:*}.log"; failed=1; }; \
+	    grep -h '^figures' $(PHASE_OUT)/$${run%:*}.log; \
+	done; \
+	[ $$failed -eq 0 ]
 	@$(MAKE) --no-print-directory phase-power-report PHASE_OUT=$(PHASE_OUT)
 
 # Units and registers first, then the consistency of the windows with the whole run without the macro
@@ -883,7 +898,7 @@ endef
 sram-reads:
 	$(call sram_file_list,$(SRAM_MONITOR),$(SRAM_READS)/files.f)
 	$(call sram_reads_run,$(SRAM_READS)/files.f,$(SRAM_READS)/workload.log,$(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON)))
-	python3 scripts/sram_reads.py $(SRAM_READS)/workload.log
+	python3 scripts/sram_reads.py $(SRAM_LIMIT) $(SRAM_READS)/workload.log
 
 # The table must fail on a run without the monitor's binding.
 sram-reads-bad:
@@ -907,7 +922,8 @@ LP = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_BUILD)/desi
     GRADE_SETTINGS="flow/compact.tcl flow/lp.tcl" CONFIG=signoff/milksnake_lp.toml HANDOFF=$(HANDOFF_ROOT)/lp \
     LAYOUT_PICTURE=runs/milksnake_lp_layout.png PLACED_PICTURE=runs/milksnake_lp_placed.png \
     CONGESTION_PICTURE=runs/milksnake_lp_congestion.png FEED=signoff/feed/milksnake_lp.toml
-LP_CHECKS = $(OWN_CHECKS) utilization-bad
+LP_CHECKS = $(OWN_CHECKS) utilization-bad lockstep lockstep-bad phase-power phase-power-check-bad sram-reads \
+    sram-reads-bad
 LP_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
     picture layout-picture floorplan-record handoff-views feed-points spare-report utilization-bad $(OWN_CHECKS)
 .PHONY: $(LP_TARGETS:%=lp-%) lp-sources lp-design lp-signoff
@@ -928,6 +944,28 @@ $(LP_BUILD)/design.json: $(call stamp,lp_sources,$(LP_SOURCES_KEY))
 	@jq --arg root $(LP_SOURCES)/ '.files |= map($$root + .) | .flow.config = "flow/lp.tcl"' \
 	    $(LP_SOURCES)/$(notdir $(DESIGN_JSON)) > $@
 	@echo "lp: sources in $(LP_SOURCES)"
+
+# the phase measurement of the derivative's layout; its bad case needs no layout
+.PHONY: lp-phase-power lp-phase-power-check-bad
+lp-phase-power: lp-gds
+	@$(MAKE) --no-print-directory phase-power CONFIG=signoff/milksnake_lp.toml PHASE_OUT=$(LP_BUILD)/phase
+lp-phase-power-check-bad: phase-power-check-bad
+
+# The derivative's skipped reads: every curve bank and exposure table reads at most 0.35 times a streaming
+# cycle (0.27 to 0.32 on the low-power RTL, 0.87 on revision A's). This catches a skip that never happens,
+# which no output shows. It runs in a build folder of its own, whose keys no other make reads.
+SRAM_READ_LIMIT = 0.35
+.PHONY: lp-sram-reads lp-sram-reads-bad
+lp-sram-reads: lp-design
+	@$(MAKE) --no-print-directory sram-reads BUILD=$(LP_BUILD)/sram DESIGN_JSON=$(LP_BUILD)/design.json \
+	    SRAM_LIMIT="--stream-limit $(SRAM_READ_LIMIT)"
+lp-sram-reads-bad:
+	@mkdir -p $(BAD_CASE)
+	@if $(MAKE) --no-print-directory sram-reads BUILD=$(LP_BUILD)/sram_bad SRAM_LIMIT="--stream-limit $(SRAM_READ_LIMIT)" \
+	    > $(BAD_CASE)/lp_sram_reads.log 2>&1; then \
+	    cat $(BAD_CASE)/lp_sram_reads.log; echo "lp-sram-reads-bad: the limit passed revision A's reads"; exit 1; fi
+	@grep '^FAIL' $(BAD_CASE)/lp_sram_reads.log | cut -c1-160
+	@echo "lp-sram-reads-bad: the limit failed on revision A's RTL as it must"
 
 # the whole sign-off of the derivative
 lp-signoff: lp-gds

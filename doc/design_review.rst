@@ -480,3 +480,85 @@ The review of release 1.3 as a hand-off gave two findings.
        case, and fails on a missing view.
      - the four released DEFs rebuild byte for byte, and every check's output is unchanged
        (``runs/release_1_4.rst``)
+
+Low-power derivative
+--------------------
+
+The plan's section on the low-power derivative was reviewed before any RTL, with five findings, all
+serious. The measurement that sized its levers is ``runs/power_1.rst``; the layouts after it are in
+``runs/lp_trials.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - A gate keyed to a lane's or unit's input valid stops the 15 or so pairs of the previous line at
+       edges 1 to 16 at position 0 of every line and at every stall, so the last pairs of a line reach
+       pulse_code a cycle late and the latency is no longer 16 in every case.
+     - serious
+     - Each stage is gated on its own upstream valid bit (the window's valid_1_q to valid_3_q, then
+       window_valid and the lane's own valid chain); padding pairs and the page-end flush raise the valid
+       bits as real pairs do.
+     - The locked testbench (latency 16, line 2,050) on the low-power RTL; ``make lp-lockstep`` with
+       stalls, line and page ends
+   * - L2
+     - A table read while idle returns through lane 0's node and word capture registers, which an idle
+       gate holds, so the read returns the last streamed node.
+     - serious
+     - Lane 0's stage 2 (node_q) and stage 7 (word_q) gates also open on a table read in the cycle before
+       (table_read_q).
+     - ``make lp-lockstep`` (table reads while idle, each checked against what was written) and the
+       locked testbench's table read-back
+   * - L3
+     - A line ending on a padding pair that reads curve address {s,0,0}, a rewrite of that node while
+       idle, and a restart whose first white pixel reads {s,0,0} again: A_DOUT still holds the old word
+       and a skipped read would serve it; the same after a core reset alone, and on the exposure tables at
+       tone step 0.
+     - serious
+     - Each macro's held flag clears on any table request, on core reset and on engine start.
+     - ``make lp-lockstep``'s held-word cases (stop, rewrite, restart; stop, read other words, restart;
+       core reset, rewrite, restart), and ``make lp-lockstep-bad``, which fails on a held flag that clears
+       on reset alone
+   * - L4
+     - The workload run is 56% idle table loading, so a whole-run target is met by idle gating alone and
+       says nothing of streaming power.
+     - serious
+     - The whole-run goal is 25% (18.3 mW) and streaming has its own target, at least 10% under the
+       compact derivative's, taken from the phase measurement. The windows do not reproduce sign-off's
+       whole-run figure within 2% on either layout, because sign-off's macro figure is not linear in
+       the window (runs/power_1.rst); the other groups do, and the check on the total is listed open.
+     - Sign-off's power_mw goal; ``make lp-phase-power`` and ``make compact-phase-power``, with
+       ``make phase-power-check-bad``
+   * - L5
+     - A parameter added to revision A's top, core, modulator, registers or counters shifts the context
+       of revisions B's and C's patches and the names that their ECO scripts find.
+     - serious
+     - The low-power RTL is ``lp/rtl.patch`` applied to a copy; its flow changes are flow/lp.tcl and two
+       settings that flow/place.tcl and flow/cts.tcl take, off by default.
+     - The five released final DEFs' md5 at the release (``make signoff``)
+
+Release 1.4 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The README's power row reads "workload at the grade's period" and does not say what the figure
+       spans.
+     - minor
+     - The row names the mean over the workload run at each configuration's own period, 56% of it table
+       loading while idle, and gives the phase figures where they were measured.
+     - README

@@ -1069,6 +1069,225 @@ apart, run east along the modulator strip, north beside the exposure
 tables and along the middle band to the register file
 (``make compact-spare-report``).
 
+Low-power derivative
+--------------------
+
+The low-power derivative (milksnake_lp) is the compact derivative made to
+draw less, since the controller carries four engines. It keeps revision A's
+function and the cycle timing of every output (latency 16, a line of 2,050
+cycles), the compact derivative's outline, die, pin places, macro places,
+grid and feed-point method, the clocks, uncertainty, 5% OCV, port budgets,
+both modes and the eight scan chains, the clock-tree and IR-drop limits, the
+workload and the ``[power]`` section. The testbench is the locked one of
+release 1.3. The five released configurations keep their final DEFs byte
+for byte, and revision A's RTL stays as it is, because revisions B and C
+patch it (design review, L5).
+
+The low-power RTL is revision A's with ``lp/rtl.patch`` applied to a copy
+in ``build/lp/src``; ``make lp-TARGET`` (``make lp-gds``, for example) runs
+the same stage scripts in ``build/lp`` with ``flow/compact.tcl`` and then
+``flow/lp.tcl`` over the base settings, and ``make lp-signoff`` signs it off
+under ``signoff/milksnake_lp.toml``.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured by
+   * - workload power, whole run
+     - at most 18.3 mW, 25% under the compact derivative's 24.37 mW
+     - sign-off (goal on power_mw)
+   * - streaming power
+     - at least 10% under the compact derivative's own figure (45.81 mW)
+     - the phase measurement
+   * - idle power
+     - recorded; expected at least 60% under the compact derivative's
+       (18.41 mW)
+     - the phase measurement
+
+Measurement
+~~~~~~~~~~~
+
+Sign-off's figure is the mean over the workload run, which is idle for its
+first 355,544 ns of 633,910 ns while the tables load (design review, L4).
+``make phase-power`` runs sign-off's own power check three times on the
+final layout: over the whole run, and over each phase window through a
+configuration that differs from the design's only in the ``[power]``
+window (``scripts/phase_config.py``). Same netlist, extraction, corner and
+tool; each window's own activity. ``scripts/power_units.py`` sums each run
+by unit and ``scripts/register_activity.py`` gives each unit's share of
+register clock pins that keep their value and that get no edge, and ``make
+sram-reads`` counts each macro's reads and reads of the word last read on
+the RTL.
+
+The windows weighted by duration should give sign-off's whole-run figure
+within 2%. They do not for the macros: the SRAMs' Liberty gives the clock
+pin an energy for each state of A_MEN, A_WEN and A_REN together, which the
+check takes from the pins' duties over the window as if they were
+independent, so the macro figure of a window is not linear in it (the
+compact layout: 6.18 mW over the whole run against 11.91 mW from its
+windows). The check on the total (``make phase-power-check``) therefore
+fails on both layouts and is listed open; the rest of the groups reconcile
+within 2%, which ``make phase-power-report`` holds. runs/power_1.rst gives
+the figures.
+
+Levers
+~~~~~~
+
+Each lever was sized on the compact layout before it was built
+(runs/power_1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - what it takes away
+     - expected, idle
+     - expected, streaming
+   * - register gating
+     - clock edges on registers that keep their value: every core register
+       takes every edge in revision A and keeps its value in 86% to 100% of
+       them; the pipeline units draw 10.67 mW idle
+     - about 9.5 mW
+     - about 2 mW (line-buffer capture and staging, and stages with no
+       pixel, 12.7% of streaming cycles)
+   * - clock network
+     - the leaf nets behind the new gates
+     - about 2 mW
+     - under 1 mW
+   * - SRAM reads
+     - curve-bank and exposure reads of the word last read (63% to 69%),
+       21.2 mW of the 26.0 mW of macros in streaming
+     - about 0.1 mW
+     - 12 to 17 mW
+   * - data toggling
+     - the line buffer's input registers and RAM pins, which toggle every
+       idle cycle
+     - about 0.6 mW
+     - none
+
+Idle gating is not a lever of its own: with every stage gated on its own
+valid bit, the pipeline's clocks stop while no pixel is in flight, and a
+gate high in the tree would add an enable that must arrive one insertion
+early.
+
+Clock gates
+~~~~~~~~~~~
+
+Every core register group of eight or more bits that keeps its value in
+some cycles loads under ``milksnake_clock_gate`` (the kit's
+sg13g2_slgcp_1), whose test enable is scan_en, as the register file's 72
+gates already do. scan_en opens every gate in shift, so the chains and the
+four-state reset check are as before. 38 gates are added; 2,148 of the
+2,250 core_clk registers sit behind one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - lane stage 0 to 9, edges 5 to 14, one gate per stage and lane
+     - the valid bit of the pixel the stage takes: window_valid, then the
+       lane's own valid chain valid_q[0] to valid_q[8]; stages 2 and 7 also
+       on a table read in the cycle before
+     - 10 to 86 bits a stage: addresses and weights, node_q, the
+       interpolator, step and tone step, word_q, transport_q, class and
+       hint, the lane's outputs
+   * - window shift, sum, box and centre
+     - position_shift, valid_1_q, valid_2_q, valid_3_q
+     - pixel_q and tags (248), bit_q and column sums (116), box sums (46),
+       coverage, centre tone and screen and the matchers' results (44)
+   * - template match, one per matcher
+     - valid_2_q
+     - match_q (36)
+   * - line buffer input, assembly, capture and staging
+     - an accepted pair (pix_valid and pix_ready), position_transfer, a
+       read in the cycle before, word_start
+     - 20, 60, 288 and 204 bits
+   * - modulator pair and output
+     - the pair's valid, and valid_15_q or pulse_valid (so that the code
+       returns to 0)
+     - code, residual and joins (31); pulse_code and pulse_valid (25)
+   * - stream control sequence and position
+     - the state is not halted or stopped; not stopped in this cycle and
+       the last
+     - pair count, line and page state (35); position and buffer controls
+       (31)
+   * - table port, core side
+     - fire
+     - the request's index, data and strobes (31)
+   * - counters, one per count
+     - a clear or an event
+     - line, page and error counts (16, 16, 17)
+
+A stage is gated on its own upstream valid bit, never on the lane's or
+unit's input valid, so the pairs in flight at a line end or a stall move
+as in revision A; padding pairs and the page-end flush raise the valid bits
+and open the gates as real pairs do (L1). Lane 0's node_q and word_q also
+load on a table read in the cycle before, since table reads while idle
+return through them (L2). The gates' enables come from registers, apart
+from the line-buffer input (pix_valid, a port, with ready_q), the counters'
+and the table port's (an AXI-domain register with axi_edge_next); each has
+a whole core cycle less the gate's early clock, and the timing checks them at
+the gate's enable pin. The modulator's copies of JOIN_EDGE and CARRY (12
+bits) stay ungated: an enable that compared them with the register file
+across the die would arrive too late for a gate.
+
+Restart after idle. The pipeline needs no restart: a pixel's valid bit
+opens each stage's gate in the cycle that the pixel reaches it, from the
+first pair of a line on, so the first pulse code after idle leaves 16
+cycles after its window as in revision A. The locked testbench (latency and
+line period) and the lockstep run cover it.
+
+Skipped reads
+~~~~~~~~~~~~~
+
+A curve bank or exposure table is not read where its address is the one
+last read and the macro still holds that word on A_DOUT. The kit's model
+changes A_DOUT only on a read (A_MEN and A_REN high) and holds it
+otherwise, a write with A_REN low included, and the kit's datasheet shows
+A_DOUT unchanged through a no-operation cycle (RM_IHPSG13_1P datasheets,
+"Timing Diagrams"). Since the address registers load only on a valid
+pixel, they hold the last address read; the edge that loads a new address
+also registers whether it equals the held one, and the macro's enable is
+the stage's valid bit without that register, so A_MEN comes from two
+registers and a gate. Each macro's held flag sets on a pipeline read and
+clears on any table request, on core reset and on engine start (the stream
+control's move from stopped to streaming), so a word rewritten over AXI
+while idle is read again (L3). The line buffer's RAMs are never skipped:
+every word read is new.
+
+Checks
+~~~~~~
+
+- The locked testbench passes on the low-power RTL with the same figures.
+- ``make lp-lockstep``: revision A's RTL (its modules renamed) and the
+  low-power RTL in one simulation on the same random stimulus, every
+  output compared in every cycle, over stalls, line and page ends, framing
+  errors, engine stops, table writes and reads while idle, held-word
+  rewrites (stop, rewrite the node and word that flat tone reads, restart),
+  and core, AXI and both resets; ``make lp-lockstep-bad`` plants a held
+  flag that clears only on reset and sees the run fail.
+- Sign-off's proof of the netlist against the low-power RTL.
+- The compact derivative's own checks on the derivative's layout, the floorplan
+  check at its own 66.2%, and the phase measurement.
+
+Floorplan and flow
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative's floorplan, regions and budgets. The gates take the
+place of the load enables' multiplexers, so synthesis gives 21,813 cells
+against 22,818 and the cells fill 66.2% of the core at floorplan, which the
+floorplan check holds. flow/lp.tcl repairs fanout again after the setup
+repair, since scan_en now reaches 38 more gates; holds the taps' sink
+clusters, gates among them, to 150 um across; and splits tree nets above
+0.14 ns in the routes' estimate. runs/lp_trials.rst gives the trials.
+
 Verification
 ------------
 

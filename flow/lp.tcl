@@ -14,9 +14,10 @@ set core_utilization 0.662
 set fanout_after_setup 1
 
 # clock tree
-# The taps' trees drive about 40 core clock gates beside the ungated registers. Left to itself, the tree
-# builder put gates on both sides of a macro under one net, which the router took 1,500 um round (0.254 ns
-# of slew at the slow corner, and 0.779 ns of skew). Clusters at most 150 um across keep each net on one side.
+# The taps' trees drive 38 core clock gates beside the ungated registers. Left to itself, the tree builder
+# put gates up to 390 um apart, with macros between them, under one net, which the router took round the
+# macros (0.254 ns of slew at the slow corner, and 0.779 ns of skew). Clusters at most 150 um across keep
+# each net on one side.
 set tap_cluster_span 150.0
 
 # global routing

@@ -41,6 +41,34 @@ Compact derivative
   placer without fences, and 311 template registers sit in the strip between the line-buffer columns
   and 345 in the window region.
 
+Low-power derivative
+--------------------
+
+- The phase measurement's check on the total does not hold: the idle and streaming windows weighted by
+  duration give 30.440 mW against the compact layout's whole-run 24.370 mW (+24.9%, power-1) and 15.609
+  against 14.448 mW on the low-power layout (+8.0%, lp-3). The cause is sign-off's macro figure, which takes
+  the SRAM clock pin's energy for each state of A_MEN, A_WEN and A_REN from the pins' duties over the
+  window as if they were independent, so it is not linear in the window; over the whole run it counts
+  about 42% of a curve bank's read energy. ``make phase-power-check`` stays failing and out of ``make
+  signoff``; the check without the macro group stands in (1.9% and 1.8%, at most 2%).
+- The clock network draws more while streaming than the compact derivative's: 11.50 against 5.24 mW
+  (lp-3). The trees below the 38 new gates are built separately over the same area as the one tree before,
+  and the tree builder drives their clusters with sg13g2_buf_16 cells (727 of them) whatever its buffer
+  list says (lp-t2 to lp-t4, runs/lp_trials.rst). Gate clones and registers of a gate placed together,
+  the plan's clock-network lever, were not tried.
+- Skew over registers and SRAM clock pins is 0.553 ns of the 0.6 ns limit at the slow corner (own clock
+  check), and the register-file trees' worst slew 0.178 ns; the trials show both moving by 0.1 ns between
+  layouts that the flow sees as alike, so any change must be judged by the own check on the routed layout.
+- Two mutants of the low-power RTL survive in sign-off's draw. ``bank_held_next`` stuck at 0 in the
+  curve banks' skip only costs reads, which no output shows; ``make lp-sram-reads``, which holds each curve
+  bank and exposure table to 0.35 reads a streaming cycle, catches it (0.873 with the mutant), but sign-off
+  does not run that check. ``engine_start`` stuck at 0 leaves the held flag's clear at engine start, which
+  every reachable rewrite of a held word already clears by its table request; no test can catch it.
+- The line-buffer input gate's enable comes from the pix_valid port with ready_q, and the counters' and
+  table port's from an AXI-domain register with axi_edge_next, not from a core register next to the gate;
+  sign-off's timing passes them at the slow corner.
+- The modulator's copies of JOIN_EDGE and CARRY (12 registers) and the valid chains stay ungated.
+
 ECOs and spares
 ---------------
 

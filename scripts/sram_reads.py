@@ -15,10 +15,15 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: sram_reads.py SIMULATION_LOG")
+    arguments = sys.argv[1:]
+    limit = None
+    if len(arguments) == 3 and arguments[0] == "--stream-limit":
+        limit = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        print("usage: sram_reads.py [--stream-limit READS_PER_CYCLE] SIMULATION_LOG")
         sys.exit(2)
-    path = sys.argv[1]
+    path = arguments[0]
     try:
         with open(path) as source:
             lines = source.read().splitlines()
@@ -66,6 +71,19 @@ def main():
     print()
     print(f"sram_reads: {len(counts)} macros, " + ", ".join(
         f"{phase} {totals[phase][3] // len(counts)} cycles" for phase in PHASES))
+
+    # Hold the curve banks' and exposure tables' streaming reads to a limit, where asked
+    if limit is not None:
+        over = []
+        for instance in sorted(counts):
+            if not re.search(r"u_bank_\d\d$|u_exposure_ram$", instance):
+                continue
+            reads, _, _, cycles = counts[instance]["stream"]
+            if reads / cycles > limit:
+                over.append(f"{instance} {reads / cycles:.3f}")
+        if over:
+            fail(f"streaming reads over {limit} per cycle: " + ", ".join(over))
+        print(f"PASS sram_reads: every curve bank and exposure table reads at most {limit} per streaming cycle")
 
 
 if __name__ == "__main__":

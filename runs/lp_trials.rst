@@ -1,0 +1,103 @@
+lp-trials: the low-power derivative's layouts, taken or not
+==========================================================
+
+Each trial is a whole layout of the low-power derivative (lp/rtl.patch over revision A's RTL, the compact
+derivative's floorplan and settings, then flow/lp.tcl), built from a copy of the layout before it so that
+only the changed stages ran, and judged on the routed layout: the flow's own timing at the slow and fast
+corners, the floorplan check, the own clock-tree check where it decides, and the phase measurement
+(sign-off's power check over the idle window, the streaming window and the whole run; ``make phase-power``)
+where power was in question. A layout takes about a minute and a phase measurement about four, so every
+trial was routed.
+
+The compact derivative, for reference (power-1): idle 18.408 mW, streaming 45.808 mW, whole run 24.370 mW;
+clock network 5.239 mW in every phase.
+
+==========  ===========================================  =========  =======  =========  ==========  ===============================
+trial       change                                       setup,     idle     streaming  whole run   verdict
+                                                         hold (ns)  (mW)     (mW)       (mW)
+==========  ===========================================  =========  =======  =========  ==========  ===============================
+lp-1        first patch, compact settings                +0.942,    3.709    31.008     14.536      floorplan check fails
+                                                         +0.108                                     scan_enable (fanout 23)
+lp-t2       tree buffers up to sg13g2_buf_8              +1.177,    3.402    31.090     14.400      not taken: leaves still
+                                                         +0.171                                     sg13g2_buf_16; own clock
+                                                                                                    check 0.203 ns slew
+lp-t3       clusters driven by sg13g2_buf_4              +1.108,    -        -          -           not taken: 835 leaves of
+                                                         +0.218                                     sg13g2_buf_16 (731 before)
+lp-t4       clusters at most 40 um across                +0.891,    -        -          -           not taken: 2,175 leaf buffers
+                                                         +0.223                                     (865), clock wire +9%
+lp-t5       fanout repaired after the setup repair       placement  -        -          -           taken: floorplan check 12 of 12
+lp-2        final patch, 66.2%, with lp-t5               +0.861,    -        -          -           own clock check fails: skew
+                                                         +0.228                                     0.779 ns, slew 0.254 ns
+lp-t6       taps' clusters at most 150 um across         +0.965,    -        -          -           skew 0.565 ns; 2 register-file
+                                                         +0.193                                     tree pins at 0.202 ns
+lp-t7       and tree nets split above 0.13 ns            +0.978,    -        -          -           not taken: skew 0.699 ns
+                                                         +0.175
+lp-t8       and tree nets split above 0.14 ns            +0.986,    see      see        see         taken: own clock check passes
+                                                         +0.191     lp.rst   lp.rst     lp.rst      (skew 0.553 ns, slew 0.178 ns)
+==========  ===========================================  =========  =======  =========  ==========  ===============================
+
+Setup and hold are the flow's, on its extraction, at the slow and the fast corner. The own clock-tree check
+is ``make lp-clock-tree-check`` (insertion, skew over registers and SRAM clock pins, clock-path slew at
+every tree pin at each corner, SRAM read-data load).
+
+lp-1: the first layout
+----------------------
+
+The first patch (38 core clock gates and the skipped reads) with the compact derivative's settings routed
+with setup +0.942 ns and hold +0.108 ns. Idle fell from 18.408 to 3.709 mW, streaming from 45.808 to
+31.008 mW and the whole run from 24.370 to 14.536 mW, all three under their targets at the first layout.
+
+The groups showed where the rest goes. Idle: clock network 2.020 mW, registers 1.189, other cells 0.287,
+macros 0.212. Streaming: clock network 11.662 mW (5.239 before), registers 9.428 (11.735), other cells
+2.629, macros 7.289 (26.004). The macros fell by 72% in streaming with two reads in three skipped, but the
+clock network more than doubled: its 1,047 sg13g2_buf_16 cells drew 10.18 mW against 1.29 mW for 528 of them
+in the compact layout. Of these, 727 drive the clusters of clock pins below the new gates. The tree
+builder sizes each cell by its load, and the gated groups each spread over their unit, so the trees below
+the gates took 245 mm of clock wire besides the taps' trees (lp-t2's tree builder log, on lp-1's
+placement), over the same area as the one tree before.
+
+The floorplan check failed on scan_en: the setup repair had put a buffer with 23 loads on the scan_en tree,
+whose new loads are the core gates' test enables. lp-t5 fixes it.
+
+lp-t2 to lp-t4: the trees below the gates
+-----------------------------------------
+
+- lp-t2 left sg13g2_buf_16 out of the tree builder's list. The leaves stayed sg13g2_buf_16 (731), so the
+  builder picks its cluster drivers apart from the list; power moved by under 0.3 mW in each phase. The own
+  clock check read 0.203 ns at two pins of a register-file tree. Not taken.
+- lp-t3 named sg13g2_buf_4 as the clusters' driver: 835 leaves of sg13g2_buf_16. Keeping the tree's cells
+  from the repair instead was tried first and stopped the global route's split step, which can't buffer
+  ahead of a fixed cell. Not taken.
+- lp-t4 held clusters to 40 um across: 2,175 leaf buffers against 865, and 564 mm of clock wire against
+  518 mm. Not taken.
+
+The clock network's rise in streaming is left as it is: every target is met with it, and the trials found
+no setting that takes the cluster drivers down. It stays listed in runs/open_points.rst.
+
+lp-t5: scan_en fanout
+---------------------
+
+``fanout_after_setup`` runs the fanout repair again after the setup repair in flow/place.tcl. The
+floorplan check then passed all 12 items, scan_en reaching 4,495 pins through a buffer tree.
+
+lp-2 to lp-t8: the taps' trees
+------------------------------
+
+The final patch (the same 38 gates, with each stage register in its own variable) and 66.2% at floorplan
+(the cells fill less of the core than the compact derivative's 66.4%, since the gates take the place of the
+load enables' multiplexers) gave the first layout judged by the own clock check, and it failed: skew
+0.779 ns at the slow corner between u_core.u_stream.pair_q[3] (2.653 ns) and the tone RAMs' clock pins, and
+0.254 ns of slew at clkbuf_leaf_14_trunk_core_clk_4/A. One net of the core tap's tree drove two modulator
+gates at the south-west corner, lane 0's stage 6 gate 390 um east of them and a leaf buffer 330 um north,
+and the router took it round the macros between them. The taps' trees now see about 40 gates among their
+sinks, where before they saw registers alone.
+
+- lp-t6 held the taps' clusters to 150 um across (``tap_cluster_span``): core slew 0.179 ns and skew
+  0.565 ns, but two pins of a register-file tree read 0.202 ns. Its net drives six leaf buffers across
+  930 um of the middle band, the templates' registers lying by window bit (K1).
+- lp-t7 split the tree nets above 0.13 ns in the routes' estimate, where the compact derivative splits above
+  0.15 ns: 100 nets in the first round and 71 left after the fifth; slew 0.172 ns but skew 0.699 ns, the
+  splits' buffers making some branches late. Not taken.
+- lp-t8 split above 0.14 ns: 47 nets in the first round and 28 left after the fifth; slew 0.178 ns at the
+  slow corner, skew 0.553 ns, insertion 2.493 ns. Taken; its layout is the derivative's (final DEF md5
+  92cae70bbef2057c5c9f9af34b31bb29).
