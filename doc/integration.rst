@@ -8,9 +8,10 @@ Views
 -----
 
 ``make handoff`` writes the views of the three revisions, the 140 MHz
-grade and the compact derivative, each to a folder of its own with the
-same file names: ``build/handoff/revision_a/``, ``revision_b/``,
-``revision_c/``, ``grade_140/`` and ``compact/``. The mode SDCs
+grade, the compact derivative and the low-power derivative, each to a
+folder of its own with the same file names: ``build/handoff/revision_a/``,
+``revision_b/``, ``revision_c/``, ``grade_140/``, ``compact/`` and
+``lp/``. The mode SDCs
 refer to two register clock pins of the netlist for their port budgets,
 so read them with ``milksnake.v`` linked. The timing models carry no
 on-chip variation derate, so apply the chip's own.
@@ -137,6 +138,66 @@ What differs for the chip:
   revision A's 24.09 mW, and the static drop in the table under Pins and
   power (signoff-16, ``runs/compact.rst``).
 
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The low-power derivative (``make lp-gds``) is the compact derivative made
+to draw less, for a controller that carries four engines. Its function and
+the cycle timing of every output are revision A's, and its outline, die,
+pin places, macro places, grid, clocks, constraints, port budgets, timing
+corners and scan chains are the compact derivative's. Its netlist,
+placement and routing are its own, so take all of its views together from
+``build/handoff/lp/``.
+
+What differs for the chip:
+
+- Power. Sign-off's power check gives 14.45 mW per engine over the
+  workload run at 8.474 ns, against the compact derivative's 24.37 mW, so
+  57.8 mW for four engines against 97.5 mW (signoff-18). The run is 56%
+  table loading while the engine is idle; the phase measurement gives each
+  part alone (lp-3 and power-1, ``runs/lp.rst``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - phase
+       - one engine
+       - four engines
+       - compact derivative, one engine
+     * - idle, core_clk running
+       - 3.67 mW
+       - 14.7 mW
+       - 18.41 mW
+     * - streaming
+       - 30.85 mW
+       - 123.4 mW
+       - 45.81 mW
+     * - whole workload run (sign-off)
+       - 14.45 mW
+       - 57.8 mW
+       - 24.37 mW
+
+  Size the chip's supply for streaming on every engine at once. The
+  static IR drop at the whole-run power is in the table under Pins and
+  power; it was not run at the streaming power.
+- Clock gates. 38 integrated clock gates (sg13g2_slgcp_1) of the core
+  clock stop each pipeline stage's registers when no valid data is in the
+  stage before it, the line buffer's while no pixel is accepted, and the
+  counters' and table port's between their accesses, and a curve-bank or
+  exposure-table read of the word that the lane already holds is skipped.
+  None of this
+  changes a port: the pulse codes, ready, the AXI responses and their
+  cycles are revision A's, which a lockstep run of both RTLs on the same
+  stimulus compares on every cycle (``make lp-lockstep``). The gates are
+  inside the block, below the core_clk pin; the timing models and SDCs
+  carry them, and the core insertion is 2.14 ns (registers) against the
+  compact derivative's 1.68 ns, within the same 3.0 ns limit.
+- Scan. Each gate's test enable is scan_en, so every gate passes the
+  clock in shift mode, and the eight chains are the compact derivative's.
+- Grid and feed points. Its straps are the compact derivative's, and its
+  feed points are written for its own layout in the same way
+  (``signoff/feed/milksnake_lp.toml``).
+
 Clocks
 ------
 
@@ -171,8 +232,8 @@ Pins and power
      - pins
    * - south, western third
      - core_clk and s_axi_aclk at the south-west corner, pulse_*
-   * - north, east of the first macro row (in the compact derivative,
-       between the two columns of line buffers)
+   * - north, east of the first macro row (in the compact and low-power
+       derivatives, between the two columns of line buffers)
      - pix_*
    * - east
      - s_axi_*
@@ -181,7 +242,7 @@ Pins and power
 
 Signal pins are on Metal2 to Metal5. The power pins are the TopMetal1
 north-south straps of VDD and VSS, 22 of each (19 and 20 in the compact
-derivative), 6 um wide at a pitch of 100 um and the full height of the
+and low-power derivatives), 6 um wide at a pitch of 100 um and the full height of the
 core. Connect them from the chip's
 TopMetal2 east-west straps with vias only. The grid assumes a TopMetal2
 strap of each net at least every 100 um, with TopVia2 on every TopMetal1
@@ -217,6 +278,9 @@ precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
    * - compact derivative
      - not run
      - 0.109% (VDD), 0.078% (VSS) (signoff-16)
+   * - low-power derivative
+     - not run
+     - 0.060% (VDD), 0.077% (VSS) (signoff-18)
 
 TopMetal1 adds almost nothing, since the worst drop lies in the rails and
 via stacks under the clock tree's leaf buffers.

@@ -326,6 +326,32 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0, 0, incremental, 2 edges and 0
      - 0
      - 540,980, 542,244, 542,244, 545,697 and 544,367
+   * - `power-1 <power_1.rst>`_
+     - the compact derivative's final layout (signoff-16) by phase, unit, register and SRAM read
+     - 1.096
+     - 0
+     - 0.058
+     - 0
+     - 0
+     - 544,367
+   * - `lp-1 to lp-t12 <lp_trials.rst>`_
+     - low-power derivative: eight routed layouts and one placement toward b694565's patch and settings;
+       lp-t9 to lp-t12 on the global route overflow, to global route, from 2388816
+     - 0.152 to 1.177 (flow)
+     - 0
+     - 0.017 to 0.228 (flow)
+     - not recorded to lp-t8; 28 to 60 edges in lp-t9 to lp-t12
+     - not recorded
+     - not recorded
+   * - `signoff-18, lp-3 and sram-2 <lp.rst>`_
+     - whole sign-off of the low-power derivative with ``--record`` at b694565, SIGNOFF PASS; its power by
+       phase; SRAM reads of its RTL
+     - 0.951
+     - 0
+     - 0.054
+     - 27 edges, 1 over each (route afresh, found at signoff-19)
+     - 0
+     - 568,637
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
@@ -334,5 +360,6 @@ in about 200 cells near the modulator, too few to show at that scale. ``milksnak
 metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5 east-west
 (in ``revision_c.rst``). ``milksnake_compact_layout.png`` (in ``compact.rst``) shows the compact
 derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksnake_compact_congestion.png`` (in
-``compact_place_2.rst``) its placement and global route. The open and weak points of the released configurations are listed in
+``compact_place_2.rst``) its placement and global route. ``milksnake_lp_layout.png`` (in ``lp.rst``) shows the
+low-power derivative of signoff-18. The open and weak points of the released configurations are listed in
 ``open_points.rst``.

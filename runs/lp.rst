@@ -57,27 +57,27 @@ tree covered before (runs/lp_trials.rst, lp-1). Idle, the same trees stand still
 Power by unit
 -------------
 
-====================================  ======  ======  =========  =========  ======  ======
-unit (mW)                             idle            streaming             whole run
-------------------------------------  --------------  --------------------  --------------
-\                                     compact low-p.  compact    low-p.     compact low-p.
-====================================  ======  ======  =========  =========  ======  ======
-clock network                         5.239   1.983   5.239      11.502     5.239   6.163
-line buffer                           3.102   0.089   3.025      1.368      3.012   0.686
-window                                2.380   0.041   3.126      3.021      2.670   1.428
-lane 0                                2.183   0.126   2.876      2.741      2.401   1.336
-lane 1                                2.156   0.088   2.922      2.767      2.406   1.326
-modulator                             0.448   0.166   0.550      0.525      0.469   0.324
-stream control                        0.435   0.127   0.530      0.521      0.455   0.301
-template match 0 and 1                0.402   0.001   0.667      0.596      0.511   0.267
-register file                         0.393   0.393   0.071      0.070      0.248   0.248
-counters                              0.264   0.016   0.256      0.018      0.259   0.017
-table port                            0.237   0.132   0.260      0.112      0.238   0.123
-AXI slave                             0.244   0.249   0.226      0.229      0.229   0.233
-curve banks (8)                       0.064   0.064   14.120     1.565      3.048   0.447
-exposure tables (2)                   0.150   0.150   7.052      0.974      1.570   0.327
-line-buffer RAMs (5)                  0.663   0.000   4.829      4.749      1.563   1.155
-====================================  ======  ======  =========  =========  ======  ======
+====================================  ========  ========  ========  ========  ========  ========
+unit (mW)                             idle                streaming           whole run
+------------------------------------  ------------------  ------------------  ------------------
+\                                     compact   low-p.    compact   low-p.    compact   low-p.
+====================================  ========  ========  ========  ========  ========  ========
+clock network                         5.239     1.983     5.239     11.502    5.239     6.163
+line buffer                           3.102     0.089     3.025     1.368     3.012     0.686
+window                                2.380     0.041     3.126     3.021     2.670     1.428
+lane 0                                2.183     0.126     2.876     2.741     2.401     1.336
+lane 1                                2.156     0.088     2.922     2.767     2.406     1.326
+modulator                             0.448     0.166     0.550     0.525     0.469     0.324
+stream control                        0.435     0.127     0.530     0.521     0.455     0.301
+template match 0 and 1                0.402     0.001     0.667     0.596     0.511     0.267
+register file                         0.393     0.393     0.071     0.070     0.248     0.248
+counters                              0.264     0.016     0.256     0.018     0.259     0.017
+table port                            0.237     0.132     0.260     0.112     0.238     0.123
+AXI slave                             0.244     0.249     0.226     0.229     0.229     0.233
+curve banks (8)                       0.064     0.064     14.120    1.565     3.048     0.447
+exposure tables (2)                   0.150     0.150     7.052     0.974     1.570     0.327
+line-buffer RAMs (5)                  0.663     0.000     4.829     4.749     1.563     1.155
+====================================  ========  ========  ========  ========  ========  ========
 
 Synchronizers, the phase detector and the scan tree draw 0.05 to 0.1 mW in every run and are left out of
 the table; the rows with them add up to each run's total.
@@ -136,6 +136,7 @@ synthesized cells                          22,818              21,813           
 placed cells                               30,190              30,218              signoff-16, -18
 cell area                                  544,367 um2         568,637 um2         signoff-16, -18
 wire length                                2,137,555 um        2,238,579 um        signoff-16, -18
+global route, edges over reduced capacity  0                   27, 1 track each    compact-place-2, signoff-19
 utilization at floorplan                   66.4%               66.2%               floorplan check
 static IR drop, VDD                        0.109%              0.060%              signoff-16, -18
 static IR drop, VSS                        0.078%              0.077%              signoff-16, -18
@@ -143,8 +144,9 @@ coverage, lines and branches               99.7%, 99.2%        99.7%, 98.1%     
 mutants caught, standard draw              29 of 30, 20 of 20  28 of 30, 19 of 20  signoff-16, -18
 =========================================  ==================  ==================  ========================
 
-The cell area grows by 4.5% though synthesis gives 1,005 cells fewer: the clock gates and the trees below
-them, and the hold buffers that the later gated clocks ask for. The IR drop is at each run's own whole-run
+The global route's 27 edges lie at the two ends of the exposure tables (``lp_trials.rst``); detailed
+routing is clean on both layouts. The cell area grows by 4.5% though synthesis gives 1,005 cells fewer: the
+clock gates and the trees below them, and the hold buffers that the later gated clocks ask for. The IR drop is at each run's own whole-run
 power.
 
 Mutants of the low-power RTL: three survive in signoff-18's draws, access_write without reset (as in every

@@ -1,5 +1,5 @@
 lp-trials: the low-power derivative's layouts, taken or not
-==========================================================
+===========================================================
 
 Each trial is a whole layout of the low-power derivative (lp/rtl.patch over revision A's RTL, the compact
 derivative's floorplan and settings, then flow/lp.tcl), built from a copy of the layout before it so that
@@ -101,3 +101,52 @@ sinks, where before they saw registers alone.
 - lp-t8 split above 0.14 ns: 47 nets in the first round and 28 left after the fifth; slew 0.178 ns at the
   slow corner, skew 0.553 ns, insertion 2.493 ns. Taken; its layout is the derivative's (final DEF md5
   92cae70bbef2057c5c9f9af34b31bb29).
+
+Global route overflow of the taken layout
+-----------------------------------------
+
+The trials above were judged on the routed layout's timing, clock check and power; their global routes'
+overflow was not recorded. The release build of 2388816 (signoff-19, the same final DEF as lp-t8) shows that
+the route afresh, whose guides detailed routing follows, leaves 27 gcell edges one track over the reduced
+capacity, all with free tracks (the router's "27 gcell edges exceed the adjusted capacity by 27 tracks");
+the first route's report has 23. Its tightest area, (792.0, 230.4) to (820.8, 259.2) um, is filled to 106%
+of what detailed routing can fill. The compact derivative's route on the same floorplan has none (97% at its
+tightest). Detailed routing of the layout is clean and sign-off passes, but the plan's rule, no gcell edge
+over the reduced capacity before detailed routing, is not met, and it stays listed open.
+
+The edges lie in two places, both at the ends of the two exposure tables, which stand one above the other at
+the west edge, each 784 um wide:
+
+- 18 Metal2 edges in the 20 um channel between the core's west edge and lane 1's exposure table (x 7.2 to
+  14.4 um, y 280.8 to 345.6 um). Lane 1's word, transport and hint registers and the modulator's start delay
+  lie both north and south of the two tables, and their nets, two of the gated trees' nets below the core
+  gates and the setup repair's buffers placed in the channel itself go north-south through it.
+- 9 Metal3 edges at the north-east corner of lane 0's exposure table (x 777.6 to 820.8 um, y 223.2 to
+  266.4 um), where the channel between the tables opens: lane 0's coverage, node and step registers and a
+  leaf of the core tap's tree. The cells fill 46.5% of a 60 x 55 um box there, against 40.1% in the compact
+  layout.
+
+Four trials from the release build, each run to global route only (a layout's first stages take a minute),
+show that neither of the derivative's clock settings causes it, and that lowering the density at the
+tables' ends moves the edges rather than removing them:
+
+=========  ==========================================  ===========  =====================  ==============
+trial      change                                      edges over   tightest area          setup, hold
+                                                       (afresh)                            (ns, flow)
+=========  ==========================================  ===========  =====================  ==============
+lp-t9      ``tap_cluster_span`` left to the tree       53           110%, the same place   +0.811, +0.069
+           builder (as before lp-t6)
+lp-t10     ``clock_net_slew`` 0.15 (the compact        29           107%, the same place   +0.939, +0.017
+           derivative's)
+lp-t11     density held at 30% in an 80 x 80 um box    60           103%, (792.0, 129.6)   +0.534, +0.053
+           on the north-east corner of lane 0's
+           table (``corner_relief``)
+lp-t12     and no cells in 40 x 140 um boxes on the    28           105%, (1137.6, 590.4)  +0.152, +0.058
+           west ends of both tables, where the west
+           edge channel runs
+=========  ==========================================  ===========  =====================  ==============
+
+None was taken: each left the rule unmet and cost setup slack. The demand at the tables' ends comes from
+registers of lane 1 and the modulator that lie on both sides of the two tables, which the floorplan,
+locked to the compact derivative's, stands between; a fix would need the placement to keep each gated
+group on one side, and a release of its own.

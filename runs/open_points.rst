@@ -44,13 +44,19 @@ Compact derivative
 Low-power derivative
 --------------------
 
-- The phase measurement's check on the total does not hold: the idle and streaming windows weighted by
+- tool: the phase measurement's check on the total does not hold: the idle and streaming windows weighted by
   duration give 30.440 mW against the compact layout's whole-run 24.370 mW (+24.9%, power-1) and 15.609
   against 14.448 mW on the low-power layout (+8.0%, lp-3). The cause is sign-off's macro figure, which takes
   the SRAM clock pin's energy for each state of A_MEN, A_WEN and A_REN from the pins' duties over the
   window as if they were independent, so it is not linear in the window; over the whole run it counts
   about 42% of a curve bank's read energy. ``make phase-power-check`` stays failing and out of ``make
   signoff``; the check without the macro group stands in (1.9% and 1.8%, at most 2%).
+- The global route afresh leaves 27 gcell edges one track over the reduced capacity, all with free tracks,
+  where the plan allows none before detailed routing: 18 Metal2 edges in the channel between the west edge
+  and lane 1's exposure table and 9 Metal3 edges at the north-east corner of lane 0's; tightest area 106%
+  (signoff-19's build, the final DEF of signoff-18). Detailed routing is clean and sign-off passes. The
+  derivative's clock settings are not the cause (lp-t9, lp-t10), and lower density at the tables' ends
+  moved the edges without removing them (lp-t11, lp-t12; ``lp_trials.rst``).
 - The clock network draws more while streaming than the compact derivative's: 11.50 against 5.24 mW
   (lp-3). The trees below the 38 new gates are built separately over the same area as the one tree before,
   and the tree builder drives their clusters with sg13g2_buf_16 cells (727 of them) whatever its buffer
