@@ -541,7 +541,8 @@ serious. The measurement that sized its levers is ``runs/power_1.rst``; the layo
      - serious
      - The low-power RTL is ``lp/rtl.patch`` applied to a copy; its flow changes are flow/lp.tcl and two
        settings that flow/place.tcl and flow/cts.tcl take, off by default.
-     - The five released final DEFs' md5 at the release (``make signoff``)
+     - The five released final DEFs' md5 at the release (``make signoff``): all five as in release 1.4
+       (signoff-19, ``runs/release_1_5.rst``)
 
 Release 1.4 review
 ------------------

@@ -190,8 +190,9 @@ What differs for the chip:
   cycles are revision A's, which a lockstep run of both RTLs on the same
   stimulus compares on every cycle (``make lp-lockstep``). The gates are
   inside the block, below the core_clk pin; the timing models and SDCs
-  carry them, and the core insertion is 2.14 ns (registers) against the
-  compact derivative's 1.68 ns, within the same 3.0 ns limit.
+  carry them, and the core_clk arrival at the registers is 2.14 ns at the
+  slow corner against the compact derivative's 1.63 ns, within the same
+  3.0 ns insertion limit.
 - Scan. Each gate's test enable is scan_en, so every gate passes the
   clock in shift mode, and the eight chains are the compact derivative's.
 - Grid and feed points. Its straps are the compact derivative's, and its

@@ -352,6 +352,14 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 27 edges, 1 over each (route afresh, found at signoff-19)
      - 0
      - 568,637
+   * - `signoff-19, release-7 and bench-shifts-3 <release_1_5.rst>`_
+     - clean rebuild and release runs of all six at 2388816, release 1.5; interface timing shifts
+     - 1.068, 0.235, 0.234, 0.101, 1.096 and 0.951
+     - 0
+     - 0.076, 0.054, 0.054, 0.067, 0.058 and 0.054
+     - 0, 0, incremental, 2 edges, 0 and 27 edges
+     - 0
+     - 540,980, 542,244, 542,244, 545,697, 544,367 and 568,637
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

@@ -10,7 +10,9 @@ layout. Runs:
 - power-1 and lp-3: the phase measurement (``make phase-power``) on the compact layout and on the
   derivative's final layout, and ``scripts/power_units.py`` and ``scripts/register_activity.py`` on them;
 - sram-2: ``make lp-sram-reads`` (the derivative's RTL) against power-1's ``make sram-reads`` (revision A's);
-- the own clock-tree check (``make compact-clock-tree-check``, ``make lp-clock-tree-check``).
+- the own clock-tree check (``make compact-clock-tree-check``, ``make lp-clock-tree-check``);
+- signoff-19: ``make signoff`` in a clean clone of 2388816 (``release_1_5.rst``), which rebuilt the same
+  final DEF and gave the same figures, and whose build was read for the global route.
 
 .. image:: milksnake_lp_layout.png
 
@@ -124,7 +126,7 @@ Clock tree, timing, size and supply
 =========================================  ==================  ==================  ========================
 figure                                     compact             low-power           run
 =========================================  ==================  ==================  ========================
-core clock insertion, sign-off             1.683 ns            2.140 ns            signoff-16, -18
+core_clk arrival at registers, sign-off    1.633 ns            2.140 ns            signoff-16, -18
 core clock insertion, latest pin           1.865 ns            2.493 ns            own clock check, slow
 skew, registers (sign-off)                 0.267 ns            0.419 ns            signoff-16, -18
 skew, registers and SRAM clock pins        0.441 ns            0.553 ns            own clock check, slow

@@ -108,11 +108,11 @@ Global route overflow of the taken layout
 The trials above were judged on the routed layout's timing, clock check and power; their global routes'
 overflow was not recorded. The release build of 2388816 (signoff-19, the same final DEF as lp-t8) shows that
 the route afresh, whose guides detailed routing follows, leaves 27 gcell edges one track over the reduced
-capacity, all with free tracks (the router's "27 gcell edges exceed the adjusted capacity by 27 tracks");
-the first route's report has 23. Its tightest area, (792.0, 230.4) to (820.8, 259.2) um, is filled to 106%
-of what detailed routing can fill. The compact derivative's route on the same floorplan has none (97% at its
-tightest). Detailed routing of the layout is clean and sign-off passes, but the plan's rule, no gcell edge
-over the reduced capacity before detailed routing, is not met, and it stays listed open.
+capacity, all with free tracks; the first route's report has 23. Its tightest area, (792.0, 230.4) to
+(820.8, 259.2) um, is filled to 106% of what detailed routing can fill. The compact derivative's route on
+the same floorplan has none (97% at its tightest). Detailed routing of the layout is clean and sign-off
+passes, but the plan's rule, no gcell edge over the reduced capacity before detailed routing, is not met,
+and it stays listed open.
 
 The edges lie in two places, both at the ends of the two exposure tables, which stand one above the other at
 the west edge, each 784 um wide:
