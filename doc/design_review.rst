@@ -563,3 +563,69 @@ Release 1.4 review
      - The row names the mean over the workload run at each configuration's own period, 56% of it table
        loading while idle, and gives the phase figures where they were measured.
      - README
+
+Low-power derivative, layout revision 2
+---------------------------------------
+
+The plan's section on the derivative's second layout was reviewed before any change to the flow, with
+five findings, all serious. The measurement that the section starts from is ``runs/lp_tree_1.rst``; the
+layouts after it are in ``runs/lp_trials.rst`` and the comparison in ``runs/lp_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - Lane 1's exposure table faces the channel between the two tables while the modulator lies below
+       lane 0's table, so lane 1's data and gated clocks pass one end of lane 0's table, and the placer
+       splits lane 1's and the modulator's groups on both sides of the tables.
+     - serious
+     - Lane 1's stages from the table address to the transport stage, with the logic of the table's
+       inputs, are held between the tables through global placement, and its exposure value's
+       registers at the channel's east end, so that the crossing is the exposure value's 31 nets. The
+       20 um channel at the west end carries the west edge's ports and scan and cannot take them; they
+       pass the 66 um channel at the east end, which is kept free of cells. Gates are cloned so that no
+       gated clock net crosses a macro.
+     - The route afresh of ``make lp-global-route`` (gcell edges over the reduced capacity), the nets
+       that cross each end in the routed DEF, and the per-gate sinks' boxes of ``make lp-gate-branches``
+   * - P2
+     - Resizing the buffers below the gates leaves their wire, raises the slew at the registers and moves
+       power from the clock network into the registers' clock pins; a resize after hold repair leaves
+       hold unrepaired.
+     - serious
+     - Gates are cloned and placed at their registers first. The resize follows the tree builder's pass
+       below the gates, before the taps' trees, the balance and hold repair, and keeps the placement
+       estimate's slew at every load within 0.10 ns; the clock network and the registers are judged
+       together while streaming.
+     - ``make lp-phase-power`` (clock network and register groups), ``make lp-clock-tree-check``
+       (slew at every tree pin, skew)
+   * - P3
+     - Removing a gate that costs more while streaming than it saves compares unlike figures, moves cost
+       into idle and reopens the RTL.
+     - serious
+     - No gate is removed. A gate whose branch costs more than it saves, both phases weighted by their
+       durations and without macros, is listed as a candidate for a later RTL change.
+     - The cost and saving list of ``make lp-gate-branches`` (``runs/lp_tree_1.rst``, ``runs/lp_2.rst``)
+   * - P4
+     - Idle and skew targets at release 1.5's own figures lie inside the scatter between alike layouts,
+       and a whole-run target at 14.45 mW checks nothing once streaming falls.
+     - serious
+     - Idle at most 4.0 mW, skew within 0.6 ns and no worse than 0.553 ns on every routed trial, the whole
+       run at most 13.0 mW.
+     - ``make lp-phase-power``, sign-off's power_mw, ``make lp-clock-tree-check`` on every trial
+       (``runs/lp_trials.rst``)
+   * - P5
+     - The derivative's equivalence proof reads the placed netlist, before the tree, so a clone with its
+       test enable tied off or its enable on a neighbour's net reaches no proof.
+     - serious
+     - The proof also runs on the final netlist after the tree, hold repair and the resize (scan_en held
+       at 0), the scan shift runs on the same netlist, and a check traces every clone's clock, enable
+       and test enable back to its original's.
+     - ``make lp-final-equivalence``, ``make lp-scan-shift``, ``make lp-clone-check`` and
+       ``make lp-clone-check-bad`` (a clone's enable moved to another gate's, and its test enable tied
+       low)
