@@ -80,10 +80,10 @@ SCAN_SWAP_KEY := $(call chain,$(FLOORPLAN_KEY) $(call hash,flow/scan_swap.tcl))
 MACROS_KEY := $(call chain,$(SCAN_SWAP_KEY) $(call hash,flow/macros.tcl) $(call section,macros))
 PINS_KEY := $(call chain,$(MACROS_KEY) $(call hash,flow/pins.tcl) $(call section,pins))
 PDN_KEY := $(call chain,$(PINS_KEY) $(call hash,flow/pdn.tcl) $(call section,power grid))
-GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/template_columns.tcl flow/template_region.tcl) \
+GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/template_columns.tcl flow/template_region.tcl flow/crossing_region.tcl) \
     $(call section,scan) $(call section,global placement))
 PLACE_KEY := $(call chain,$(GLOBAL_KEY) $(call hash,flow/place.tcl) $(call section,detailed placement and repair))
-CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl flow/macro_clock.tcl $(SDC_FILES) tools/layout_hooks.tcl) \
+CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl flow/gate_clones.tcl flow/tree_resize.tcl flow/macro_clock.tcl $(SDC_FILES) tools/layout_hooks.tcl) \
     $(call section,clock tree))
 GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl flow/clock_split.tcl) $(call section,global routing))
 GUIDES_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/write_guides.tcl))
@@ -506,7 +506,7 @@ CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad f
 CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
     compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
     compact-utilization-bad lp-place lp-equivalence lp-early lp-check-floorplan lp-check-floorplan-bad \
-    lp-utilization-bad lp-lockstep-short lp-lockstep-bad phase-power-check-bad
+    lp-utilization-bad lp-lockstep-short lp-lockstep-bad phase-power-check-bad lp-clone-check lp-clone-check-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
@@ -923,9 +923,10 @@ LP = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_BUILD)/desi
     LAYOUT_PICTURE=runs/milksnake_lp_layout.png PLACED_PICTURE=runs/milksnake_lp_placed.png \
     CONGESTION_PICTURE=runs/milksnake_lp_congestion.png FEED=signoff/feed/milksnake_lp.toml
 LP_CHECKS = $(OWN_CHECKS) utilization-bad lockstep lockstep-bad phase-power phase-power-check-bad sram-reads \
-    sram-reads-bad
+    sram-reads-bad final-equivalence clone-check clone-check-bad
 LP_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
-    picture layout-picture floorplan-record handoff-views feed-points spare-report utilization-bad $(OWN_CHECKS)
+    picture layout-picture floorplan-record handoff-views feed-points spare-report utilization-bad $(OWN_CHECKS) \
+    final-equivalence clone-check clone-check-bad gate-branches gate-branches-bad
 .PHONY: $(LP_TARGETS:%=lp-%) lp-sources lp-design lp-signoff
 
 $(LP_TARGETS:%=lp-%): lp-%: lp-design
@@ -1040,3 +1041,6 @@ lp-lockstep-bad: lp-sources lp-reference
 	    || { echo "lp-lockstep-bad: the run ended without a lockstep result"; exit 1; }
 	@echo "lp-lockstep-bad: the lockstep failed as it must"
 .PHONY: lp-reference lp-lockstep lp-lockstep-short lp-lockstep-bad
+
+# Make rules kept in files of their own
+include $(wildcard mk/*.mk)

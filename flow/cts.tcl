@@ -13,6 +13,11 @@ set db [ord::get_db]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
+# Clone the clock gates whose registers lie in parts, where the settings name them.
+if {[llength $gate_clone_patterns]} {
+    source flow/gate_clones.tcl
+}
+
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -83,6 +88,11 @@ proc points_along {corners spacing} {
 set exposure [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_lane_0*u_exposure_ram*]
 set curve [find_macro RM_IHPSG13_1P_512x16_c2_bm_bist *u_lane_0*u_bank_00*]
 set channel_x [expr {([[$exposure getBBox] xMax] + [[$curve getBBox] xMin]) / 2}]
+# Where the settings ask for it, the trunks turn north in the channel between the core's west edge and the
+# exposure tables instead, which leaves the channel east of them to the data that crosses there.
+if {$trunk_channel eq "west"} {
+    set channel_x [expr {([[$block getCoreArea] xMin] + [[$exposure getBBox] xMin]) / 2}]
+}
 set strip_y [expr {[[$block getCoreArea] yMin] + [units $trunk_strip_offset]}]
 set trunk_master [$db findMaster $trunk_buffer]
 set half_width [expr {[$trunk_master getWidth] / 2}]
@@ -144,6 +154,15 @@ set gated [lmap gate [clock_gates] { [[$gate findITerm GCLK] getNet] getName }]
 set tree_options [list -buf_list $tree_buffers -sink_clustering_size $leaf_fanout {*}[hook tree_options]]
 clock_tree_synthesis -clk_nets $gated {*}$tree_options
 
+# Resize the buffers below the gates, where the settings ask for it, and hold their sizes while the taps'
+# trees are built, since the tree builder sizes every cell below a gate again.
+source flow/tree_resize.tcl
+if {$gated_tree_slew ne ""} {
+    set gated_tree_cells [get_cells -quiet [resize_tree "gated tree" [lmap net $gated { $block findNet $net }] \
+        $gated_tree_slew]]
+    set_dont_touch $gated_tree_cells
+}
+
 # Where a clock gate drives a single buffer far away, put a buffer beside the gate, so that the long wire
 # hangs on a buffer and not on the gate. The second pass then balances it with the rest.
 if {$gate_drive_distance ne ""} {
@@ -172,10 +191,30 @@ if {$tap_cluster_span ne ""} {
     lappend tree_options -sink_clustering_max_diameter $tap_cluster_span
 }
 clock_tree_synthesis -clk_nets $taps {*}$tree_options
+if {[info exists gated_tree_cells]} {
+    unset_dont_touch $gated_tree_cells
+}
+
+# Resize the buffers of the taps' trees, where the settings ask for it.
+if {$tap_tree_slew ne ""} {
+    resize_tree "tap tree" [lmap net $taps { $block findNet $net }] $tap_tree_slew
+}
 report_cts -out_file $reports/cts.rpt
 
 # Let each clock gate drive at most six registers or one buffer, because sg13g2_slgcp_1 with more loads
-# breaks the clock-pin slew limit at the typical corner.
+# breaks the clock-pin slew limit at the typical corner. Where the settings bound it, a gate's registers
+# must also lie within that span of it, as width plus height of the box round the gate and its loads.
+proc load_span {gate gate_loads} {
+    set xs {}
+    set ys {}
+    foreach inst [concat [list $gate] [lmap load $gate_loads { $load getInst }]] {
+        lassign [centre [$inst getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 set buffered 0
 foreach gate [clock_gates] {
     set net [[$gate findITerm GCLK] getNet]
@@ -184,7 +223,8 @@ foreach gate [clock_gates] {
     if {[llength $gate_loads] == 1 && [llength $registers] == 0} {
         continue
     }
-    if {[llength $gate_loads] == [llength $registers] && [llength $registers] <= $gate_fanout} {
+    if {[llength $gate_loads] == [llength $registers] && [llength $registers] <= $gate_fanout
+        && ($gate_drive_span eq "" || [load_span $gate $gate_loads] <= [units $gate_drive_span])} {
         continue
     }
     insert_buffer -buffer_cell $gate_buffer -net [$net getName] -buffer_name [$gate getName]_buffer \
@@ -222,6 +262,35 @@ for {set added 0} {$added < $balance_stages} {incr added} {
 }
 set_dont_touch [get_cells trunk_buffer_*]
 puts [format "balance: %d trunk buffers added, mean arrivals at the slow corner %.3f ns apart" $added [arrival_gap]]
+
+# Where the settings ask for it, put a buffer in front of each SRAM clock pin that the tree reaches before
+# the earliest register, up to three, since the skew counts the SRAMs with the registers.
+if {$sram_clock_lag ne ""} {
+    estimate_parasitics -placement
+    set earliest_register 1e9
+    set sram_pins {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sram_pins $pin
+        } else {
+            set earliest_register [expr {min($earliest_register, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    set lagged 0
+    foreach pin $sram_pins {
+        set name [get_full_name $pin]
+        for {set stage 0} {$stage < 3 && [get_property [get_pins $name] arrival_max_rise] < $earliest_register} {incr stage} {
+            set macro [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+            insert_buffer -buffer_cell $sram_clock_lag -load_pins [get_pins $name] \
+                -buffer_name [$macro getName]_clock_lag_$stage -net_name [$macro getName]_clock_lag_$stage
+            estimate_parasitics -placement
+            incr lagged
+        }
+    }
+    detailed_placement
+    puts [format "sram clock lag: %d buffers in front of %d SRAM clock pins, earliest register at %.3f ns" $lagged \
+        [llength $sram_pins] $earliest_register]
+}
 
 # time the ports against the tree
 estimate_parasitics -placement

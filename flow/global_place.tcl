@@ -46,6 +46,11 @@ if {[llength $template_region]} {
     source flow/template_region.tcl
 }
 
+# Hold lane 1's late stages between the exposure tables, where the settings name them.
+if {[llength $crossing_registers]} {
+    source flow/crossing_region.tcl
+}
+
 # place once to order the scan chains
 global_placement -timing_driven -density $place_density
 
@@ -109,6 +114,13 @@ foreach corner $corner_relief {
 # spread the modulator's cells.
 global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $region
+if {[info exists crossing_groups]} {
+    foreach pair $crossing_groups {
+        lassign $pair region group
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
 foreach blockage $relief {
     odb::dbBlockage_destroy $blockage
 }

@@ -37,7 +37,12 @@ if {[worst_slack -min] < 0.0} {
 # reroutes only the nets that changed and leaves the overflow that they met.
 if {$route_afresh} {
     file delete $reports/global_route_afresh_congestion.rpt
-    global_route -allow_congestion -congestion_report_file $reports/global_route_afresh_congestion.rpt -verbose
+    set afresh_options {}
+    if {$route_afresh_iterations ne ""} {
+        lappend afresh_options -congestion_iterations $route_afresh_iterations
+    }
+    global_route -allow_congestion -congestion_report_file $reports/global_route_afresh_congestion.rpt -verbose \
+        {*}$afresh_options
     estimate_parasitics -global_routing
     if {[file exists $reports/global_route_afresh_congestion.rpt]} {
         puts "congestion afresh: gcell edges over capacity, see $reports/global_route_afresh_congestion.rpt"

@@ -92,6 +92,16 @@ set template_columns 0
 # boxes that hold the template registers (band, strip, below, east; flow/template_region.tcl); empty leaves
 # them to the placer
 set template_region {}
+# registers held between the exposure tables through global placement (flow/crossing_region.tcl), with the
+# macros whose input logic joins them; empty leaves them to the placer
+set crossing_registers {}
+set crossing_macros {}
+set crossing_exit_registers {}
+set crossing_exit_width 160.0
+set crossing_west_exit_registers {}
+set crossing_west_exit_width 80.0
+set crossing_curve_registers {}
+set crossing_mouth 0.0
 
 # detailed placement and repair
 set setup_margin 0.0
@@ -110,6 +120,8 @@ set trunk_buffer sg13g2_buf_16
 set trunk_spacing 450.0
 set trunk_strip_offset 20.0
 set trunk_rule_scale 2
+# channel in which the trunks turn north past the exposure tables: east or west of them
+set trunk_channel east
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
 # widest cluster of clock pins and gates under one cell of the taps' trees, in um; empty: the tree builder's
@@ -117,8 +129,23 @@ set tap_cluster_span {}
 set gate_fanout 6
 set gate_buffer sg13g2_buf_8
 set gate_drive_distance {}
+# widest box of a gate and the registers that it drives directly, as width plus height in um; empty: no bound
+set gate_drive_span {}
+# clock gates to clone where their registers lie in parts (flow/gate_clones.tcl), the widest part as width
+# plus height in um, and the fewest registers that a clone drives where a nearer part can take them
+set gate_clone_patterns {}
+set gate_clone_span 250.0
+set gate_clone_least 4
+# transition in the placement's estimate that sizes the buffers below the gates and those of the taps'
+# trees (flow/tree_resize.tcl), in ns; empty keeps the tree builder's sizes
+set gated_tree_slew {}
+set tap_tree_slew {}
+set tree_resize_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_resize_leaves_only 0
 set tree_skew 0.3
 set balance_stages 6
+# buffer put in front of an SRAM clock pin that the tree reaches before every register; empty: none
+set sram_clock_lag {}
 set hold_margin 0.1
 set advanced_macros {}
 
@@ -126,6 +153,8 @@ set advanced_macros {}
 set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.15 Metal5 0.1}
 # route every net afresh once the stage's edits stand
 set route_afresh 0
+# rounds that the route afresh may spend removing overflow; empty: the router's own limit
+set route_afresh_iterations {}
 # transition in the routes' estimate above which a tree net below the trunks is split, in ns; empty leaves
 # the trees as the builder made them
 set clock_net_slew {}
