@@ -8,6 +8,23 @@
 # floorplan, against the compact derivative's 66.4%. The floorplan check holds the derivative to this.
 set core_utilization 0.662
 
+# global placement
+# Lane 1's table faces the channel between the two tables, and the modulator lies below lane 0's table. Lane
+# 1's stages from the table address to the transport stage stay in that channel, and its exposure value's
+# registers in the channel's east 240 um, so that only their 31 nets pass lane 0's table, through the 66 um
+# channel east of it. The 20 um channel at the west end carries the west edge's ports and scan and has no
+# room for them.
+set crossing_registers {
+    u_core.u_lane_1.step_q* u_core.u_lane_1.exposure_same_q* u_core.u_lane_1.exposure_held_q*
+    u_core.u_lane_1.gen_tone_step* u_core.u_lane_1.word_q* u_core.u_lane_1.transport_q*
+    {u_core.u_lane_1.gen_carry\\\[[5678]\\\]*} {u_core.u_lane_1.valid_q\\\[[45678]\\\]*}
+}
+set crossing_exit_registers {
+    u_core.u_lane_1.residual_base* u_core.u_lane_1.saturated_* u_core.u_lane_1.width_* u_core.u_lane_1.hint*
+}
+set crossing_exit_width 240.0
+set crossing_macros {u_core.u_lane_1.u_exposure_ram.*}
+
 # detailed placement and repair
 # scan_en also opens the core's clock gates in shift. The setup repair bought slack on its way to them with
 # buffers of up to 23 loads, over the fanout limit of 8 that the floorplan check holds the scan_en tree to.
@@ -19,6 +36,22 @@ set fanout_after_setup 1
 # macros (0.254 ns of slew at the slow corner, and 0.779 ns of skew). Clusters at most 150 um across keep
 # each net on one side.
 set tap_cluster_span 150.0
+# Each core gate's registers lie in parts over their unit, some on both sides of a macro. A clone of the gate
+# at the middle of each part keeps the tree below it local. Parts of fewer than 10 registers join a near
+# part, since each clone's clock pin toggles while idle.
+set gate_clone_patterns {u_core.* u_table_port.* u_counters.*}
+set gate_clone_span 250.0
+set gate_clone_least 10
+# A gate whose registers lie more than 60 um from it drove them at 0.228 ns of slew.
+set gate_drive_span 60.0
+# The tree builder drives each cluster with sg13g2_buf_16, whose own power was half of the clock network's
+# while streaming. Below the gates and in the taps' trees each buffer takes the smallest size that holds
+# 0.10 ns in the placement's estimate; at 0.12 ns and 0.13 ns the slow corner read 0.19 to 0.20 ns.
+set gated_tree_slew 0.10
+set tap_tree_slew 0.10
+# The SRAMs' clock pins hang on the taps' trees above the gates' delay, and stood 0.2 ns before the
+# earliest register, which set the skew.
+set sram_clock_lag sg13g2_buf_2
 
 # global routing
 # Split tree nets above 0.14 ns in the routes' estimate. At the compact derivative's 0.15 ns, two nets of
