@@ -268,10 +268,11 @@ class Liberty:
                    if table.kind in ("rise_transition", "fall_transition"))
 
     def counted_edge_energy(self, cell, pin, slew, duty):
-        """Internal energy of one clock transition at a register's clock pin as the power check counts it, in pJ.
+        """Internal energy of one clock transition at a register's clock pin, in pJ.
 
-        The check adds the group without a condition to every conditional group weighted by the chance of its
-        condition, taken from the pins' duties as if they were independent.
+        The group without a condition is added to every conditional group weighted by the chance of its
+        condition, taken from the pins' duties as if they were independent, which reproduces the measured
+        register figures.
         """
         energy = 0.0
         for group in self.pin(cell, pin).find("internal_power"):
@@ -287,7 +288,7 @@ class Liberty:
 
     def clock_pin_energy(self, cell, pin, slew):
         """Internal energy of one clock transition at a register's clock pin in functional mode with its data held,
-        as the Liberty means it: the groups whose condition holds then, in pJ."""
+        from the held state's groups alone: those whose condition holds then, in pJ."""
         energies = []
         for group in self.pin(cell, pin).find("internal_power"):
             literals = {}
@@ -510,8 +511,8 @@ def main():
             record[f"duty_{phase}"] = density(phase, f"{first['cell']}.GCLK") / clock if clock else 0.0
 
             # Register clock power that the enable saves: the clock-pin energy of each transition that a held
-            # register would have taken, at its own clock-pin slew, as the power check counts it and as the
-            # Liberty means it.
+            # register would have taken, at its own clock-pin slew, from all Liberty groups and from the held
+            # state's group alone.
             saved = [0.0, 0.0]
             for row in registers:
                 slew = typical_sinks[(row["instance"], row["pin"])]["slew_ns"]
@@ -754,9 +755,9 @@ def main():
         "power as measured. At the measured activity that model gives "
         + " and ".join(f"{modelled[phase]:.3f} mW ({phase})" for phase in PHASES) + " for the core branches, against "
         + " and ".join(f"{measured[phase]:.3f}" for phase in PHASES) + " mW measured.")
-    say("The register saving is the clock-pin energy as the power check counts it, which adds the group without a "
-        "condition to the conditional ones, so that it compares with the measured branch power. Read as the Liberty "
-        "means it, with the group of the held state alone, it is "
+    say("The register saving is the clock-pin energy of all Liberty groups, the one without a condition added to "
+        "the conditional ones, which reproduces the measured register figures. Read with the group of the held "
+        "state alone, it is "
         + ", ".join(f"{sum(r[f'register_saving_liberty_{phase}'] for r in core):.3f} mW" for phase in PHASES)
         + f" (streaming, idle) against "
         + ", ".join(f"{sum(r[f'register_saving_{phase}'] for r in core):.3f} mW" for phase in PHASES) + ".")
@@ -769,7 +770,7 @@ def main():
     net_all = sum(r["net"] for r in core)
     say(f"All core gates together: net {net_all:+.3f} mW, weighted by the phases.")
     liberty_losers = sorted((r for r in core if r["net_liberty"] < 0), key=lambda r: r["net_liberty"])
-    say(f"With the Liberty's reading of the register saving, {len(liberty_losers)} core gates cost more than they "
+    say(f"With the held state's group alone for the register saving, {len(liberty_losers)} core gates cost more than they "
         f"save, and all together net {sum(r['net_liberty'] for r in core):+.3f} mW"
         + (": " + ", ".join(f"{r['group']} ({r['net_liberty']:+.3f} mW)" for r in liberty_losers) if liberty_losers
            else "") + ".")

@@ -106,17 +106,22 @@ proc driver_of {net} {
     return ""
 }
 
-# The net that feeds a net through buffers, so that a repair's buffer on a gate's enable does not hide it.
+# The net that feeds a net through buffers and inverters, with the count of inversions on the way, so that
+# a repair's buffer or inverter pair on a gate's enable does not hide it.
 proc buffered_source {net} {
+    set inversions 0
     while {$net ne "NULL"} {
         set driver [driver_of $net]
         set inst [[ord::get_db_block] findInst $driver]
-        if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
             break
+        }
+        if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+            incr inversions
         }
         set net [[$inst findITerm A] getNet]
     }
-    return $net
+    list $net [expr {$inversions % 2}]
 }
 
 proc centre_of {inst} {
