@@ -147,15 +147,18 @@ the cycle timing of every output are revision A's, and its outline, die,
 pin places, macro places, grid, clocks, constraints, port budgets, timing
 corners and scan chains are the compact derivative's. Its netlist,
 placement and routing are its own, so take all of its views together from
-``build/handoff/lp/``.
+``build/handoff/lp/``. Its layout revision 2 (``runs/lp_2.rst``) replaces
+release 1.5's layout with the same RTL, ports and outline; only the views
+change.
 
 What differs for the chip:
 
-- Power. Sign-off's power check gives 14.45 mW per engine over the
+- Power. Sign-off's power check gives 11.87 mW per engine over the
   workload run at 8.474 ns, against the compact derivative's 24.37 mW, so
-  57.8 mW for four engines against 97.5 mW (signoff-18). The run is 56%
-  table loading while the engine is idle; the phase measurement gives each
-  part alone (lp-3 and power-1, ``runs/lp.rst``):
+  47.5 mW for four engines against 97.5 mW (signoff-20; release 1.5's
+  layout gave 14.45 mW). The run is 56% table loading while the engine is
+  idle; the phase measurement gives each part alone (lp-4 and power-1,
+  ``runs/lp_2.rst``):
 
   .. list-table::
      :header-rows: 1
@@ -165,22 +168,23 @@ What differs for the chip:
        - four engines
        - compact derivative, one engine
      * - idle, core_clk running
-       - 3.67 mW
-       - 14.7 mW
+       - 3.91 mW
+       - 15.7 mW
        - 18.41 mW
      * - streaming
-       - 30.85 mW
-       - 123.4 mW
+       - 24.67 mW
+       - 98.7 mW
        - 45.81 mW
      * - whole workload run (sign-off)
-       - 14.45 mW
-       - 57.8 mW
+       - 11.87 mW
+       - 47.5 mW
        - 24.37 mW
 
   Size the chip's supply for streaming on every engine at once. The
   static IR drop at the whole-run power is in the table under Pins and
   power; it was not run at the streaming power.
-- Clock gates. 38 integrated clock gates (sg13g2_slgcp_1) of the core
+- Clock gates. 38 integrated clock gates (sg13g2_slgcp_1, with 86 clones
+  placed at their registers in layout revision 2) of the core
   clock stop each pipeline stage's registers when no valid data is in the
   stage before it, the line buffer's while no pixel is accepted, and the
   counters' and table port's between their accesses, and a curve-bank or
@@ -190,9 +194,9 @@ What differs for the chip:
   cycles are revision A's, which a lockstep run of both RTLs on the same
   stimulus compares on every cycle (``make lp-lockstep``). The gates are
   inside the block, below the core_clk pin; the timing models and SDCs
-  carry them, and the core_clk arrival at the registers is 2.14 ns at the
-  slow corner against the compact derivative's 1.63 ns, within the same
-  3.0 ns insertion limit.
+  carry them, and the core_clk arrival at the registers is 1.98 ns at the
+  slow corner (signoff-20) against the compact derivative's 1.63 ns, within
+  the same 3.0 ns insertion limit.
 - Scan. Each gate's test enable is scan_en, so every gate passes the
   clock in shift mode, and the eight chains are the compact derivative's.
 - Grid and feed points. Its straps are the compact derivative's, and its
@@ -281,7 +285,7 @@ precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
      - 0.109% (VDD), 0.078% (VSS) (signoff-16)
    * - low-power derivative
      - not run
-     - 0.060% (VDD), 0.077% (VSS) (signoff-18)
+     - 0.050% (VDD), 0.050% (VSS) (signoff-20)
 
 TopMetal1 adds almost nothing, since the worst drop lies in the rails and
 via stacks under the clock tree's leaf buffers.

@@ -1288,6 +1288,201 @@ repair, since scan_en now reaches 38 more gates; holds the taps' sink
 clusters, gates among them, to 150 um across; and splits tree nets above
 0.14 ns in the routes' estimate. runs/lp_trials.rst gives the trials.
 
+Low-power derivative, layout revision 2
+---------------------------------------
+
+Revision 2 is a new layout of the same low-power RTL (``lp/rtl.patch`` as in
+release 1.5) under the same name, outline, pins, grid, locked limits and
+testbench. Release 1.5's layout met its targets, but its clock network drew
+11.50 mW while streaming against 5.24 mW for the compact derivative's
+ungated tree over the same sinks, and its global route left 27 gcell edges
+over the reduced capacity at the ends of the exposure tables.
+
+Measurement
+~~~~~~~~~~~
+
+``make gate-branches`` walks each gate's tree on the final layout and joins
+it with the phase measurement (``runs/lp_tree_1.rst``, run lp-tree-1). Of
+the 10.11 mW that release 1.5's sg13g2_buf_16 cells draw while streaming,
+9.16 mW lie below the 38 core gates. The cause is driver size, then spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the sg13g2_buf_16 power, streaming
+     - mW
+     - share
+   * - internal power that a buffer sized for its load would not draw
+     - 5.17
+     - 51%
+   * - switching of wire and clock pins (the spread), of which wire 1.76
+     - 3.60
+     - 36%
+   * - internal power from slow input slew
+     - -0.06
+     - 0%
+   * - the rest of the internal power
+     - 1.39
+     - 14%
+
+The loads are small (median 39 fF), and 1.05 mW of the switching charges the
+17 fF inputs of the sg13g2_buf_16 cells below. The gates stood a median
+220 um from the middle of their registers, 11 of them over 500 um.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derived from
+   * - clock network, streaming
+     - at most 5.24 mW
+     - the compact derivative's ungated tree over the same sinks
+   * - clock network and registers, streaming
+     - at most 14.67 mW
+     - 5.24 mW plus release 1.5's 9.43 mW of registers, so that no saving
+       moves into the registers' clock pins
+   * - streaming power
+     - at most 26.2 mW
+     - 15% under release 1.5's 30.85 mW
+   * - idle power
+     - at most 4.0 mW
+     - release 1.5's layouts of the same RTL read 3.40 to 3.71 mW, and each
+       clone adds a clock pin of the tree above the gates
+   * - power over the workload run
+     - at most 13.0 mW
+     - what the streaming target implies (sign-off's power_mw; the locked
+       goal stays 18.3 mW)
+   * - global route afresh
+     - no gcell edge over the reduced capacity
+     - the compact derivative's floorplan rule
+   * - clock-path slew at every tree pin, slow corner
+     - at most 0.178 ns
+     - release 1.5
+   * - skew over registers and SRAM clock pins, slow corner
+     - at most 0.553 ns, and within 0.6 ns on every routed trial
+     - release 1.5, and the limit
+   * - insertion, SRAM read-data load, setup, hold in both modes, IR drop
+     - within their limits, each recorded against release 1.5's
+     - the limits
+
+Crossing of the exposure tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 1's table is the upper one and faces its pins down, so its capture
+registers stand in the 60 um channel between the tables, while the modulator
+stands in the strip below lane 0's table by the pulse pins. Lane 1's data
+must pass one end of lane 0's table, where only routes fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary of lane 1
+     - nets
+   * - stage 7 to 8 (word_q to transport_q, class, hint and tone step)
+     - 74
+   * - stage 8 to 9 (transport_q, class, hint and tone step)
+     - 74
+   * - stage 9 to the modulator (residual base, two saturation flags, two
+       widths, width zero, hint)
+     - 31
+
+The exposure value's 31 nets are the narrowest crossing. Each end offers the
+vertical tracks of Metal2 and Metal4 at the reduced capacity, 21 for each
+7.2 um gcell column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of lane 0's table
+     - width
+     - tracks
+     - other nets that pass it
+   * - west, beside the core edge
+     - 20 um
+     - 63
+     - about 41: the west edge's scan, test and reset ports below the
+       tables, table writes to lane 0's pins and clock leaves
+   * - east, beside lane 0's lower banks
+     - 66 um
+     - 189
+     - about 150: both trunks, lane 0's own crossing from its banks to its
+       table and the table port's reads
+
+The west end cannot take 31 more nets, so lane 1 crosses at the east end.
+Through global placement its stages from the table address to the transport
+stage (stages 5 to 8), with the logic in front of their registers and of its
+table's inputs, are held in the channel between the tables, and its stage 9
+registers with the exposure value's logic in the channel's east 240 um, by
+the passage (``flow/crossing_region.tcl``). The regions go again before the
+detailed placement, so repair and the tree place their cells freely. The
+passage itself holds no cells, so that the setup repair's buffers stay out
+of it. The other groups are left to the placer. Lane 0's late stages stay
+in the strip by its table's pins, but its interpolation spans its banks and
+the strip, and its 115 or so nets fill the east passage to within a track.
+
+Gates and trees
+~~~~~~~~~~~~~~~
+
+Wire comes first, sizes second:
+
+1. Each core gate's registers are split into parts where their box is wider
+   plus taller than 250 um or holds a macro, at the widest gap between them;
+   a part of fewer than 10 registers joins the nearest part where the two
+   still fit within 375 um and cross no macro (``flow/gate_clones.tcl``).
+   The original drives the largest part and a clone, on the same clock,
+   enable and test enable, each other part. Every gate stands at the middle
+   of its part, so no gated clock net crosses a macro.
+2. A gate drives its registers through a buffer beside it where they lie
+   more than 60 um (width plus height) from it, since sg13g2_slgcp_1 is a
+   weak driver.
+3. After the tree builder's pass below the gates, each buffer below a gate
+   takes the smallest size that keeps the placement estimate's slew at its
+   loads within 0.10 ns, from the leaves up (``flow/tree_resize.tcl``). The
+   sizes are held while the taps' trees are built, because the tree builder
+   sizes every cell below a gate again. The taps' trees are then sized the
+   same way.
+4. The SRAMs' clock pins hang on the taps' trees without a gate's delay, so
+   each pin that the tree reaches before the earliest register gets a
+   sg13g2_buf_2 in front of it, up to three, which costs the SRAM read
+   paths the same time.
+
+All of it comes ahead of the balance of the two clocks and of hold repair,
+so the repair sees the final tree.
+
+No gate is removed. A gate that costs more than it saves, both phases
+weighted by their durations and without macros, is listed in the record as
+a candidate for a later RTL change (P3).
+
+Proofs after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Clones and resized buffers are made after the placed netlist that the
+equivalence proof reads, so three checks run on the final netlist:
+
+- ``make lp-final-equivalence`` proves the final netlist against the RTL
+  with scan_en held at 0. The proof finds no partner for a clone's latch,
+  so each clone whose clock, enable and test enable trace back to its
+  original's is first replaced by a buffer on its original's gated clock;
+  a clone that fails that trace stops the proof.
+- ``make lp-scan-shift`` shifts the eight chains through the same netlist,
+  with the gates opened by their test enable.
+- ``make lp-clone-check`` traces each clone's clock, enable and test enable
+  through buffers and inverters to the same driver and parity as its
+  original's; ``make lp-clone-check-bad`` moves a clone's enable to another
+  gate's and ties a clone's test enable low, and the check fails on both.
+
+The five other released final DEFs rebuild byte for byte: every new step
+runs only under a setting that is off by default. Release 1.5's final DEF
+of the derivative (92cae70b) is superseded and rebuilds from commit
+2388816.
+
+The results against these targets, with the trials, are in
+``runs/lp_2.rst`` and ``runs/lp_trials.rst``.
+
 Verification
 ------------
 

@@ -360,6 +360,32 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0, 0, incremental, 2 edges, 0 and 27 edges
      - 0
      - 540,980, 542,244, 542,244, 545,697, 544,367 and 568,637
+   * - `lp-tree-1 <lp_tree_1.rst>`_
+     - each clock gate's tree of release 1.5's low-power layout with its power by phase (``make
+       gate-branches``); driver size behind 51% of the sg13g2_buf_16 power
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 568,637
+   * - `r2-1 to r2-29 <lp_trials.rst>`_
+     - low-power derivative, layout revision 2: 27 routed layouts from 2388816's build, flow settings only
+     - 0.674 to 1.126 (flow)
+     - 0
+     - 0.100 to 0.102 (flow, fast)
+     - 1 to 119 edges (route afresh)
+     - not recorded
+     - not recorded
+   * - `signoff-20, lp-4 and lp-tree-2 <lp_2.rst>`_
+     - whole sign-off of the low-power derivative's layout revision 2 with ``--record`` at 786fb74, SIGNOFF
+       PASS; its power by phase (the consistency check without macros fails at 2.3%); its gates' trees
+     - 0.730
+     - 0
+     - 0.073
+     - 2 edges, 1 over each (route afresh)
+     - 0
+     - 538,938
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
@@ -368,6 +394,8 @@ in about 200 cells near the modulator, too few to show at that scale. ``milksnak
 metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5 east-west
 (in ``revision_c.rst``). ``milksnake_compact_layout.png`` (in ``compact.rst``) shows the compact
 derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksnake_compact_congestion.png`` (in
-``compact_place_2.rst``) its placement and global route. ``milksnake_lp_layout.png`` (in ``lp.rst``) shows the
-low-power derivative of signoff-18. The open and weak points of the released configurations are listed in
+``compact_place_2.rst``) its placement and global route. ``milksnake_lp_1_5_layout.png`` (in ``lp.rst``) shows
+the low-power derivative of signoff-18, and ``milksnake_lp_layout.png`` and ``lp_2_branches.png`` (in
+``lp_2.rst``) its layout revision 2 of signoff-20 and the clock nets below its gates; ``lp_tree_1.png`` the
+latter for release 1.5's layout. The open and weak points of the released configurations are listed in
 ``open_points.rst``.

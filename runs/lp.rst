@@ -14,7 +14,7 @@ layout. Runs:
 - signoff-19: ``make signoff`` in a clean clone of 2388816 (``release_1_5.rst``), which rebuilt the same
   final DEF and gave the same figures, and whose build was read for the global route.
 
-.. image:: milksnake_lp_layout.png
+.. image:: milksnake_lp_1_5_layout.png
 
 Power by group, over the whole workload run (sign-off's figure)
 ---------------------------------------------------------------

@@ -45,26 +45,42 @@ Low-power derivative
 --------------------
 
 - tool: the phase measurement's check on the total does not hold: the idle and streaming windows weighted by
-  duration give 30.440 mW against the compact layout's whole-run 24.370 mW (+24.9%, power-1) and 15.609
-  against 14.448 mW on the low-power layout (+8.0%, lp-3). The cause is sign-off's macro figure, which takes
-  the SRAM clock pin's energy for each state of A_MEN, A_WEN and A_REN from the pins' duties over the
-  window as if they were independent, so it is not linear in the window; over the whole run it counts
-  about 42% of a curve bank's read energy. ``make phase-power-check`` stays failing and out of ``make
-  signoff``; the check without the macro group stands in (1.9% and 1.8%, at most 2%).
-- The global route afresh leaves 27 gcell edges one track over the reduced capacity, all with free tracks,
-  where the plan allows none before detailed routing: 18 Metal2 edges in the channel between the west edge
-  and lane 1's exposure table and 9 Metal3 edges at the north-east corner of lane 0's; tightest area 106%
-  (signoff-19's build, the final DEF of signoff-18). Detailed routing is clean and sign-off passes. The
-  derivative's clock settings are not the cause (lp-t9, lp-t10), and lower density at the tables' ends
-  moved the edges without removing them (lp-t11, lp-t12; ``lp_trials.rst``).
-- The clock network draws more while streaming than the compact derivative's: 11.50 against 5.24 mW
-  (lp-3). The trees below the 38 new gates are built separately over the same area as the one tree before,
-  and the tree builder drives their clusters with sg13g2_buf_16 cells (727 of them) whatever its buffer
-  list says (lp-t2 to lp-t4, runs/lp_trials.rst). Gate clones and registers of a gate placed together,
-  the plan's clock-network lever, were not tried.
-- Skew over registers and SRAM clock pins is 0.553 ns of the 0.6 ns limit at the slow corner (own clock
-  check), and the register-file trees' worst slew 0.178 ns; the trials show both moving by 0.1 ns between
-  layouts that the flow sees as alike, so any change must be judged by the own check on the routed layout.
+  duration give 30.440 mW against the compact layout's whole-run 24.370 mW (+24.9%, power-1), 15.609 against
+  14.448 mW on release 1.5's low-power layout (+8.0%, lp-3) and 13.030 against 11.867 mW on layout revision 2
+  (+9.8%, lp-4). Sign-off's macro figure is not linear in the window (+71.8% on revision 2), and neither is
+  its register figure (+3.0% on the compact layout, -4.5% on both low-power layouts), while the clock network
+  and the other cells agree within 0.1%. ``make phase-power-check`` stays failing and out of ``make
+  signoff``. The check without the macro group, which stood in (1.9% and 1.8%, at most 2%), reads 2.3% on
+  revision 2, whose smaller clock network no longer hides the register figure, and fails: ``make
+  lp-phase-power`` exits 1 at 786fb74. The phase figures of revision 2 are given with that caveat.
+- Layout revision 2's global route afresh leaves 2 gcell edges one track over the reduced capacity (r2-25, the
+  layout of signoff-20): one at the mouth of the channel east of lane 0's exposure table, (820.8, 158.4) um,
+  and one in the corridor at the south-west corner of the east line-buffer column, (1152.0, 734.4) um; the
+  tightest area reads 102%. Detailed routing is clean and sign-off passes. The channel east of lane 0's
+  table holds 189 tracks at the reduced capacity and carries 175 to 190 nets, about 115 of them lane 0's own
+  interpolation between its corner registers by the banks and its lerps in the strip; the 20 um channel at
+  the west end holds 63 and carries about 41 nets of the west edge's ports, scan and table writes before any
+  of lane 1's. Twelve trials on the crossing (r2-5 to r2-27, ``lp_trials.rst``) moved the last edges
+  between the two ends and the corridor. A wider channel beside lane 0's lower banks, a change of the macro
+  placement with its own review, was not made. Release 1.5's layout left 27 edges.
+- Layout revision 2's clock network draws 5.350 mW while streaming against the target of 5.24 mW, the
+  compact derivative's ungated tree, and 14.701 mW with the registers against 14.67 mW (lp-4); alike
+  layouts scattered by about 4% (r2-17 to r2-29). What remains lies in the 565 cells below the core gates
+  (3.37 mW with the gates), the taps' trees (1.92 mW, both phases) and the trunks (0.25 mW); the resize to
+  0.12 ns in place of 0.10 ns (r2-28, r2-29) saved 0.2 mW but broke the skew.
+- The SRAM clock lag that brought revision 2's skew to 0.301 ns puts 20 sg13g2_buf_2 in front of the 15
+  SRAM clock pins, so the SRAM read paths lose the same time: sign-off's worst setup path is now a line
+  buffer read (u_tone_ram_0 A_DOUT[48] to tone_capture_q[48], +0.730 ns; release 1.5 +0.951 ns). The SRAM
+  read-data load rose from 16.0 to 37.5 fF (limit 64 fF), with lane 1's capture registers held in the
+  channel's region rather than by their pins alone.
+- The project's proof of revision 2's final netlist folds each clone into a buffer on its original's gated
+  clock first, since the equivalence tool finds no partner for a clone's latch and ends without an answer
+  (``tools/README.rst``). A clone is folded only where its clock, enable and test enable trace back to its
+  original's, which ``make lp-clone-check`` also checks; a clone's latch power-up state is not checked.
+- The per-gate record (``make gate-branches``) takes an ungated tree over a gate's clock pins as 2.064 uW a
+  pin, the compact derivative's tree below its trunk, and the register saving from all of the Liberty groups
+  of a register's clock pin, which reproduces the measured register figures; with the held state's group
+  alone the savings are about two thirds, and still no gate of revision 2 costs more than it saves.
 - Two mutants of the low-power RTL survive in sign-off's draw. ``bank_held_next`` stuck at 0 in the
   curve banks' skip only costs reads, which no output shows; ``make lp-sram-reads``, which holds each curve
   bank and exposure table to 0.35 reads a streaming cycle, catches it (0.873 with the mutant), but sign-off

@@ -20,7 +20,9 @@ laid out anew at 7.142 ns on the same floorplan. The compact derivative
 of at most 2,400,000 um2 (`runs/compact.rst`). The low-power derivative
 (`milksnake_lp`) is the compact derivative with clock gates and skipped
 SRAM reads added by a patch to a copy of revision A's RTL, with the same
-outputs on every cycle (`runs/lp.rst`). `doc/plan.rst` describes
+outputs on every cycle (`runs/lp.rst`); its layout revision 2 places the
+clock trees below the gates with their registers (`runs/lp_2.rst`), and
+its column below gives revision 2's figures. `doc/plan.rst` describes
 each, and `doc/interface.rst` gives the ports and registers.
 
 ## Targets and results
@@ -28,8 +30,8 @@ each, and `doc/interface.rst` gives the ports and registers.
 Each figure names its run. signoff-11 to signoff-14 are the whole
 sign-offs of revisions A, B and C and the grade with `--record`, at
 commit a43e934 (`runs/release_1_3.rst`), and signoff-16 that of the
-compact derivative at dd4b7bb (`runs/compact.rst`), and signoff-18 that
-of the low-power derivative at b694565 (`runs/lp.rst`); the other runs are
+compact derivative at dd4b7bb (`runs/compact.rst`), and signoff-20 that
+of the low-power derivative's layout revision 2 at 786fb74 (`runs/lp_2.rst`); the other runs are
 listed in `runs/README.rst`. Slack is sign-off's, with its own
 extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 (1.08 V, 125 C) for setup and the fast corner for hold.
@@ -39,29 +41,29 @@ extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 | line period, source always valid | <= 2,079 cycles | 2,050 | 2,050 | 2,050 | 2,050 | 2,050 | 2,050 | bench `test=workload` |
 | latency, last input pixel of a window to its pulse code | <= 18 cycles | 16 | 16 | 16 | 16 | 16 | 16 | bench `test=workload` |
 | ERROR_COUNT past 65,535 framing errors; CONFIG[11:8] REVISION | revision C: holds at 0xFFFF; reads 2 | wraps; 0 | wraps; 0 | 0xFFFF; 2 | wraps; 0 | wraps; 0 | wraps; 0 | bench `test=counters` of each revision |
-| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-11, -12, -13, -14, -16, -18 |
-| setup slack | >= 0 | +1.068 ns | +0.235 ns | +0.234 ns | +0.101 ns | +1.096 ns | +0.951 ns | signoff-11, -12, -13, -14, -16, -18 |
-| hold slack, both modes | >= 0 | +0.076 ns | +0.054 ns | +0.054 ns | +0.067 ns | +0.058 ns | +0.054 ns | signoff-11, -12, -13, -14, -16, -18 |
-| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 2.08 ns (flow) | 0.41 ns (flow), 0.235 ns (sign-off) | as revision B (not touched) | 1.47 ns (flow) | 2.41 ns (flow) | 1.91 ns (flow) | closure-1, eco-2, grade-route-10, compact-place-2, signoff-19 |
+| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-11, -12, -13, -14, -16, -20 |
+| setup slack | >= 0 | +1.068 ns | +0.235 ns | +0.234 ns | +0.101 ns | +1.096 ns | +0.730 ns | signoff-11, -12, -13, -14, -16, -20 |
+| hold slack, both modes | >= 0 | +0.076 ns | +0.054 ns | +0.054 ns | +0.067 ns | +0.058 ns | +0.073 ns | signoff-11, -12, -13, -14, -16, -20 |
+| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 2.08 ns (flow) | 0.41 ns (flow), 0.235 ns (sign-off) | as revision B (not touched) | 1.47 ns (flow) | 2.41 ns (flow) | 2.04 ns (flow) | closure-1, eco-2, grade-route-10, compact-place-2, signoff-19, r2-25 |
 | SRAM reads at 140 MHz | >= 0 | | | | +0.10 ns (512x64, flow), sign-off setup as above |  |  | grade-route-10 |
 | ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 215 (196 added, 19 moved; 91 removed, 49 resized) | 0 (7 spare gates taken, 36 nets rerouted) |  | |  | signoff-5, -9 |
-| core clock insertion | <= 3.0 ns | 1.76 ns | 1.76 ns | 1.76 ns | 1.75 ns (registers), 1.90 ns (latest pin, own check) | 1.63 ns (registers), 1.87 ns (latest pin, own check) | 2.14 ns (registers), 2.49 ns (latest pin, own check) | signoff-11, -12, -13, -14, -16, -18; own clock-tree-check |
-| clock skew, registers | <= 0.6 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.156 ns | 0.267 ns | 0.419 ns | signoff-11, -12, -13, -14, -16, -18 |
-| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.324 ns | 0.325 ns | 0.324 ns | 0.538 ns (SRAM advance included) | 0.441 ns | 0.553 ns | own clock-tree-check, each corner's RC |
-| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.175 ns (slow) | 0.175 ns (slow) | 0.175 ns (slow) | 0.162 ns (slow) | 0.181 ns (slow) | 0.178 ns (slow) | own clock-tree-check, each corner's RC |
-| SRAM read-data load, slow corner | <= 64 fF | 32.9 fF | 32.9 fF | 32.9 fF | 30.2 fF | 12.3 fF | 16.0 fF | own clock-tree-check |
+| core clock insertion | <= 3.0 ns | 1.76 ns | 1.76 ns | 1.76 ns | 1.75 ns (registers), 1.90 ns (latest pin, own check) | 1.63 ns (registers), 1.87 ns (latest pin, own check) | 1.98 ns (registers), 2.24 ns (latest pin, own check) | signoff-11, -12, -13, -14, -16, -20; own clock-tree-check |
+| clock skew, registers | <= 0.6 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.156 ns | 0.267 ns | 0.347 ns | signoff-11, -12, -13, -14, -16, -20 |
+| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.324 ns | 0.325 ns | 0.324 ns | 0.538 ns (SRAM advance included) | 0.441 ns | 0.301 ns (SRAM clock lag included) | own clock-tree-check, each corner's RC |
+| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.175 ns (slow) | 0.175 ns (slow) | 0.175 ns (slow) | 0.162 ns (slow) | 0.181 ns (slow) | 0.169 ns (slow) | own clock-tree-check, each corner's RC |
+| SRAM read-data load, slow corner | <= 64 fF | 32.9 fF | 32.9 fF | 32.9 fF | 30.2 fF | 12.3 fF | 37.5 fF | own clock-tree-check |
 | TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | 39, all 6 um | 39, all 6 um | own gds-check |
-| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 2 edges (1 over each) | 0 | 27 edges (1 over each), detailed routing clean | closure-1, metal-1, grade-route-10, compact-place-2, signoff-19 (`runs/lp_trials.rst`) |
+| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 2 edges (1 over each) | 0 | 2 edges (1 over each), detailed routing clean | closure-1, metal-1, grade-route-10, compact-place-2, r2-25 (`runs/lp_trials.rst`) |
 | utilization at floorplan | 53%; 66.5% for the compact derivative, the low-power derivative's own | 52.9% | same layout | same layout | 52.9% | 66.4% (its own aim 66.5%) | 66.2% (its own aim 66.2%) | check-floorplan, compact-check-floorplan, lp-check-floorplan |
-| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.4 x 1,353.2 um (1.598:1), die 3,003,028 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-4, -9, -140, -16, -18 |
-| size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized, 29,970 placed | 22,875 synthesized, 30,075 placed | 22,854 synthesized, 30,075 placed | 22,921 synthesized, 30,098 placed | 22,818 synthesized, 30,190 placed | 21,813 synthesized, 30,218 placed | signoff-11, -12, -13, -14, -16, -18 |
-| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.099% | 0.099% | 0.099% | 0.137% | 0.109% | 0.077% | signoff-11, -12, -13, -14, -16, -18 |
-| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.1 mW | 24.1 mW | 24.1 mW | 29.3 mW (7.142 ns) | 24.4 mW | 14.4 mW | signoff-11, -12, -13, -14, -16, -18 |
-| power by phase: idle (table loading), streaming | low-power streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.4 mW, 45.8 mW | 3.67 mW (-80%), 30.9 mW (-33%) | power-1, lp-3 (`make phase-power`) |
+| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.4 x 1,353.2 um (1.598:1), die 3,003,028 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-4, -9, -140, -16, -20 |
+| size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized, 29,970 placed | 22,875 synthesized, 30,075 placed | 22,854 synthesized, 30,075 placed | 22,921 synthesized, 30,098 placed | 22,818 synthesized, 30,190 placed | 21,813 synthesized, 30,020 placed | signoff-11, -12, -13, -14, -16, -20 |
+| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.099% | 0.099% | 0.099% | 0.137% | 0.109% | 0.050% | signoff-11, -12, -13, -14, -16, -20 |
+| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.1 mW | 24.1 mW | 24.1 mW | 29.3 mW (7.142 ns) | 24.4 mW | 11.9 mW | signoff-11, -12, -13, -14, -16, -20 |
+| power by phase: idle (table loading), streaming | low-power streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.4 mW, 45.8 mW | 3.91 mW (-79%), 24.7 mW (-46%) | power-1, lp-4 (`make phase-power`) |
 | SRAM reads per streaming cycle, all 15 macros | | 9.98 (revision A's RTL) | | | | 9.98 | 4.16 | power-1, sram-2 |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-11, -12, -13, -14, -16, -18 |
-| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-11, -12, -13, -14, -16, -18 |
-| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | signoff-11, -12, -13, -14, -16, -18 |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-11, -12, -13, -14, -16, -20 |
+| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-11, -12, -13, -14, -16, -20 |
+| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | signoff-11, -12, -13, -14, -16, -20 |
 | mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | not run (revision A's RTL and bench) | not run (the low-power RTL and the locked bench) | mutants-1 |
 
 ## Status
@@ -71,37 +73,51 @@ limits, `make signoff` rebuilt all six configurations, printed the md5 of
 their final DEFs (the five released ones as in release 1.4), and gave
 SIGNOFF PASS on each, with every own check passing and each bad case
 failing: 96 passed, 0 failed (signoff-19, `runs/release_1_5.rst`).
-`signoff run --release` passed on all six (release-7), and `make handoff` wrote all six
-sets of views. Continuous integration passed 37 of 37 steps in 10 min 44 s
-at 2388816. Later commits change only documents and run records.
+`signoff run --release` passed on all six (release-7), and `make handoff`
+wrote all six sets of views.
+
+The low-power derivative's layout revision 2 is commit 786fb74 (final DEF
+35b307eea059691a2d7ca8a3de590e3c). Its whole sign-off with `--record`
+gave SIGNOFF PASS (signoff-20), and its own checks pass apart from the
+phase consistency below. It supersedes release 1.5's layout of the
+derivative (final DEF 92cae70b), which still rebuilds from 2388816. The
+five other configurations' final DEFs rebuild byte for byte at 786fb74
+(revision A, the grade and the compact derivative were rebuilt; revisions
+B and C follow from revision A's DEF with unchanged scripts). Release 1.6
+is not made: `make signoff` and `signoff run --release` on all six from a
+clean checkout of this revision, and `make handoff`, have not been run on
+it. Later commits change only documents and run records.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
 feed points and CI in lanes (release 1.3), the compact derivative
-(release 1.4), and in release 1.5:
+(release 1.4), the low-power derivative (release 1.5), and in layout
+revision 2:
 
-- the low-power derivative (`milksnake_lp`), signed off at 14.45 mW over
-  the workload run against the compact derivative's 24.37 mW and the goal
-  of 18.3 mW (signoff-18), with streaming 32.6% and idle 80.0% under the
-  compact derivative's (lp-3), by 38 clock gates and skipped SRAM reads
-  whose outputs match revision A's on every cycle (`make lp-lockstep`);
-  its measurement, trials and comparison are in `runs/power_1.rst`,
-  `runs/lp_trials.rst` and `runs/lp.rst`;
-- the power row names what the figure spans, and the phase figures stand
-  beside it.
+- its clock trees: gate clones at their registers, resized trees and
+  SRAM clock lag take the clock network while streaming from 11.50 to
+  5.35 mW and streaming from 30.85 to 24.67 mW (lp-4), the workload run
+  to 11.87 mW (signoff-20), skew to 0.301 ns and slew to 0.169 ns, with
+  idle at 3.91 mW; no gate costs more than it saves
+  (`runs/lp_tree_1.rst`, `runs/lp_2.rst`, `runs/lp_trials.rst`);
+- proofs after the tree: the final netlist's equivalence with clones
+  folded, the clone check and its bad case, and the scan shift through
+  the final netlist.
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
-- tool: sign-off's macro power is not linear in the window, so the idle
-  and streaming figures weighted by duration miss its whole-run mean by
-  +8.0% on the low-power layout and +24.9% on the compact one; without
-  the macros they agree within 1.8% and 1.9%, and that check stands in;
-- the low-power derivative's global route leaves 27 gcell edges one
-  track over the reduced capacity at the ends of the exposure tables,
-  against none on the compact derivative; detailed routing is clean;
-- the low-power derivative's clock network draws 11.50 mW while streaming
-  against the compact derivative's 5.24 mW, and its skew over registers
-  and SRAM clock pins is 0.553 of 0.6 ns;
+- release 1.6 (the runs named above);
+- the low-power derivative's clock network while streaming, 5.35 mW
+  against 5.24 mW, and with its registers 14.70 mW against 14.67 mW;
+- its global route afresh leaves 2 gcell edges one track over the
+  reduced capacity, one at the mouth of the channel east of lane 0's
+  exposure table, which is full to within a track, and one in the
+  corridor between the line buffers' columns; detailed routing is clean;
+- tool: sign-off's power over the whole run is not the mean of its
+  windows for the macros (+71.8%) and the registers (-4.5% on the
+  low-power layouts, +3.0% on the compact one); the check without the
+  macros that stood in reads 2.3% on revision 2 against its 2%, and
+  fails (`make lp-phase-power`);
 - the compact derivative's power (24.4 mW) and wire length came out above
   revision A's, where the plan expected them to fall;
 - the grade's SRAM reads close by useful skew with little margin (setup
@@ -128,7 +144,7 @@ in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A, the grade and both derivatives through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, the feed-point and extraction checks, a short lockstep run of the low-power RTL against revision A's, and the bad cases, in five lanes side by side |
+| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A, the grade and both derivatives through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, the feed-point and extraction checks, a short lockstep run of the low-power RTL against revision A's, the low-power layout to its final netlist with the clone check, and the bad cases, in five lanes side by side |
 | `make gds`, `make eco-gds`, `make metal-gds`, `make grade-gds`, `make compact-gds`, `make lp-gds` | revisions A, B and C, the 140 MHz grade, the compact and the low-power derivative to GDS; any other target runs for them as `eco-`, `metal-`, `grade-`, `compact-` or `lp-TARGET` |
 | `make handoff` | the views of all six in `build/handoff/` |
 | `make signoff` | rebuilds all six from a clean checkout, prints the md5 of their final DEFs, and runs each whole sign-off and the own checks |
@@ -136,6 +152,7 @@ in `$FLOW_HOME`.
 | `make compact-floorplan-record`, `make compact-spare-report` | the derivative's region densities, nets across cuts and congestion picture, and its spare cells |
 | `make compact-phase-power`, `make lp-phase-power` | sign-off's power check over the idle window, the streaming window and the whole workload run, side by side, summed by unit, with the registers' clock activity |
 | `make lp-lockstep`, `make lp-sram-reads` | the low-power RTL against revision A's on the same random stimulus, every output on every cycle; the SRAM reads per streaming cycle by macro |
+| `make lp-gate-branches`, `make lp-clone-check`, `make lp-final-equivalence` | each clock gate's tree with its power by phase and picture; the clones traced to their originals; the final netlist proved against the RTL |
 
 Make `build/` a link to a folder outside the checkout if you like; every
 generated file goes there.
