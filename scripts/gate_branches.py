@@ -769,6 +769,24 @@ def main():
         say("No core gate costs more than it saves over the two phases.")
     net_all = sum(r["net"] for r in core)
     say(f"All core gates together: net {net_all:+.3f} mW, weighted by the phases.")
+
+    # Look for wire below a core gate that runs over a macro
+    with open(os.path.join(arguments.tree, "outline.tsv")) as source:
+        macros = [row for row in csv.DictReader(source, delimiter="\t") if row["kind"] not in ("core", "die")]
+    with open(os.path.join(arguments.tree, "wires.tsv")) as source:
+        core_wires = [row for row in csv.DictReader(source, delimiter="\t")
+                      if row["tree"] == "gate" and records.get(row["group"], {}).get("class") == "core"]
+    if not macros or not core_wires:
+        fail("no macro outline or no wire below the core gates to compare")
+    over = set()
+    for row in core_wires:
+        x0, y0, x1, y1 = (float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+        for macro in macros:
+            mx0, my0, mx1, my1 = (float(macro[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
+            if min(x1, mx1) - max(x0, mx0) > 0.5 and min(y1, my1) - max(y0, my0) > 0.5:
+                over.add((row["net"], macro["name"]))
+    say(f"Wire below the core gates over a macro: {len(over)} nets of {len({row['net'] for row in core_wires})}"
+        + (", " + ", ".join(f"{net} over {macro}" for net, macro in sorted(over)[:5]) if over else "") + ".")
     liberty_losers = sorted((r for r in core if r["net_liberty"] < 0), key=lambda r: r["net_liberty"])
     say(f"With the held state's group alone for the register saving, {len(liberty_losers)} core gates cost more than they "
         f"save, and all together net {sum(r['net_liberty'] for r in core):+.3f} mW"
