@@ -97,7 +97,11 @@ taps' trees (both clocks), both phases      1.836 mW       1.919 mW
 template gates' branches                    0.065 mW       0.064 mW
 sg13g2_buf_16 on clock paths, streaming     10.107 mW      0.786 mW
 core gates that cost more than they save    3              0
+nets below the core gates over a macro      0 of 554       0 of 565
 ==========================================  =============  =============
+
+No net below a core gate runs over a macro on either layout; release 1.5's went round the macros, which is
+where much of its wire lay, while revision 2's clones keep each net on one side.
 
 A gate's cost is its branch open in every cycle less an ungated tree over the same clock pins (2.064 uW a pin,
 the compact derivative's tree below its trunk); its saving is the register clock power and branch power that

@@ -86,7 +86,9 @@ five other configurations' final DEFs rebuild byte for byte at 786fb74
 B and C follow from revision A's DEF with unchanged scripts). Release 1.6
 is not made: `make signoff` and `signoff run --release` on all six from a
 clean checkout of this revision, and `make handoff`, have not been run on
-it. Later commits change only documents and run records.
+it. Continuous integration passed 39 of 39 steps in 8 min 50 s at d46c421
+with an empty HOME, the derivative's layout and its clone check among them.
+Later commits change only documents and run records.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
