@@ -1369,6 +1369,12 @@ Targets
      - within their limits, each recorded against release 1.5's
      - the limits
 
+The phase measurement's windows, weighted by their durations, reproduce
+sign-off's whole-run figure within 0.1% for the clock network and the other
+cells, which the clock targets rest on. For the registers they miss it by
+4.5% on every layout of the derivative, so once the clock network falls the
+check without the macros no longer holds within 2% (``runs/open_points.rst``).
+
 Crossing of the exposure tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
