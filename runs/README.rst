@@ -386,6 +386,15 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 2 edges, 1 over each (route afresh)
      - 0
      - 538,938
+   * - `signoff-21 and release-8 <release_1_6.rst>`_
+     - clean rebuild of all six at d46c421 with ``make signoff`` (six SIGNOFF PASS, 98 passed, 1 failed: the
+       derivative's phase consistency); release runs of all six, SIGNOFF PASS
+     - 1.068, 0.235, 0.234, 0.101, 1.096 and 0.730
+     - 0
+     - 0.076, 0.054, 0.054, 0.067, 0.058 and 0.073
+     - 0, 0, incremental, 2 edges, 0 and 2 edges
+     - 0
+     - 540,980, 542,244, 542,244, 545,697, 544,367 and 538,938
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it

@@ -78,17 +78,19 @@ wrote all six sets of views.
 
 The low-power derivative's layout revision 2 is commit 786fb74 (final DEF
 35b307eea059691a2d7ca8a3de590e3c). Its whole sign-off with `--record`
-gave SIGNOFF PASS (signoff-20), and its own checks pass apart from the
-phase consistency below. It supersedes release 1.5's layout of the
-derivative (final DEF 92cae70b), which still rebuilds from 2388816. The
-five other configurations' final DEFs rebuild byte for byte at 786fb74
-(revision A, the grade and the compact derivative were rebuilt; revisions
-B and C follow from revision A's DEF with unchanged scripts). Release 1.6
-is not made: `make signoff` and `signoff run --release` on all six from a
-clean checkout of this revision, and `make handoff`, have not been run on
-it. Continuous integration passed 39 of 39 steps in 8 min 50 s at d46c421
+gave SIGNOFF PASS (signoff-20). It supersedes release 1.5's layout of the
+derivative (final DEF 92cae70b), which still rebuilds from 2388816. From a
+clean checkout of d46c421 beside the locked limits, `make signoff` rebuilt
+all six configurations, the five released final DEFs byte for byte, and
+gave SIGNOFF PASS on each, with 98 passed and 1 failed: the derivative's
+phase consistency check without the macros, at 2.3% against 2% (signoff-21,
+`runs/release_1_6.rst`). `signoff run --release` then passed on all six
+(release-8) and all six sets of hand-off views stand. With that one own
+check failing, release 1.6 is not closed.
+Continuous integration passed 39 of 39 steps in 8 min 50 s at d46c421
 with an empty HOME, the derivative's layout and its clone check among them.
-Later commits change only documents and run records.
+Later commits change only documents, run records and the record script of
+`make gate-branches`.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
@@ -108,7 +110,7 @@ revision 2:
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
-- release 1.6 (the runs named above);
+- release 1.6: the phase consistency check above;
 - the low-power derivative's clock network while streaming, 5.35 mW
   against 5.24 mW, and with its registers 14.70 mW against 14.67 mW;
 - its global route afresh leaves 2 gcell edges one track over the
