@@ -40,6 +40,7 @@ module milksnake #(
 
   logic                         core_reset_source_n;
   logic                         core_reset_n;
+  logic                         table_reset_n;
   logic                         register_reset_n;
   logic                         axi_reset_n;
   logic                         axi_edge_next;
@@ -96,6 +97,17 @@ module milksnake #(
     .async_rst_n(core_reset_source_n),
     .test_mode(test_mode),
     .sync_rst_n(core_reset_n)
+  );
+
+  // The table requests and the macros' enables take the core reset through two more stages, so that
+  // it moves the table macros' inputs only at a core_clk edge.
+  milksnake_reset_sync #(
+    .ASSERT_AT_EDGE(1'b1)
+  ) u_table_reset_sync (
+    .clk(core_clk),
+    .async_rst_n(core_reset_n),
+    .test_mode(test_mode),
+    .sync_rst_n(table_reset_n)
   );
 
   milksnake_reset_sync u_register_reset_sync (
@@ -228,11 +240,12 @@ module milksnake #(
     .write_strobe(write_strobe[1:0]),
     .engine_idle(engine_idle),
     .engine_enable(enable),
+    .core_idle(status_idle),
     .done(table_done),
     .error(table_error),
     .read_data(table_data),
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .table_rst_n(table_reset_n),
     .axi_edge_next(axi_edge_next),
     .table_request(table_request),
     .table_write(table_write),
@@ -249,6 +262,8 @@ module milksnake #(
   ) u_core (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .table_rst_n(table_reset_n),
+    .event_rst_n(register_reset_n),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_tone(pix_tone),

@@ -63,10 +63,6 @@ module milksnake_axi_slave (
       rvalid <= 1'b0;
       rresp <= Okay;
       rdata <= '0;
-      access_write <= 1'b0;
-      word_address <= '0;
-      write_data <= '0;
-      write_strobe <= '0;
     end else begin
       case (state)
 
@@ -75,15 +71,9 @@ module milksnake_axi_slave (
           if (awvalid && wvalid) begin
             awready <= 1'b1;
             wready <= 1'b1;
-            access_write <= 1'b1;
-            word_address <= awaddr[13:2];
-            write_data <= wdata;
-            write_strobe <= wstrb;
             state <= Accept;
           end else if (arvalid) begin
             arready <= 1'b1;
-            access_write <= 1'b0;
-            word_address <= araddr[13:2];
             state <= Accept;
           end
         end
@@ -131,6 +121,22 @@ module milksnake_axi_slave (
         end
 
       endcase
+    end
+  end
+
+  // Hold the access without a reset, so that an AXI reset after the acceptance leaves the table port's
+  // copy whole.
+  always_ff @(posedge clk) begin
+    if (state == Idle) begin
+      if (awvalid && wvalid) begin
+        access_write <= 1'b1;
+        word_address <= awaddr[13:2];
+        write_data <= wdata;
+        write_strobe <= wstrb;
+      end else if (arvalid) begin
+        access_write <= 1'b0;
+        word_address <= araddr[13:2];
+      end
     end
   end
 

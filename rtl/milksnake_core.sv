@@ -5,6 +5,8 @@ module milksnake_core #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         table_rst_n,
+  input  logic                         event_rst_n,
   input  logic                         pix_valid,
   output logic                         pix_ready,
   input  logic [15:0]                  pix_tone,
@@ -77,6 +79,7 @@ module milksnake_core #(
   milksnake_stream_control u_stream (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .event_rst_n         (event_rst_n),
     .pix_valid           (pix_valid),
     .pix_ready           (pix_ready),
     .pix_line_end        (pix_line_end),
@@ -177,7 +180,7 @@ module milksnake_core #(
     .TABLE_READ (1'b1)
   ) u_lane_0 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .table_rst_n        (table_rst_n),
     .window_valid       (window_valid),
     .tone               (centre_tone[7:0]),
     .coverage           (coverage[7:0]),
@@ -204,7 +207,7 @@ module milksnake_core #(
     .TABLE_READ (1'b0)
   ) u_lane_1 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .table_rst_n        (table_rst_n),
     .window_valid       (window_valid),
     .tone               (centre_tone[15:8]),
     .coverage           (coverage[15:8]),

@@ -22,8 +22,6 @@ module milksnake_counters (
   logic clear_error;
 
   // stage the core events
-  // The core reset clears the event registers asynchronously. Taking them into this reset
-  // domain first keeps a reset that lands on an event from corrupting a count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_event <= 1'b0;

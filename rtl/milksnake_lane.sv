@@ -4,7 +4,7 @@ module milksnake_lane #(
   parameter bit TABLE_READ = 1'b1
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        window_valid,
   input  logic [7:0]  tone,
   input  logic [7:0]  coverage,
@@ -115,8 +115,9 @@ module milksnake_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The valid bits enable the macros, so they take the table reset, which acts at an edge.
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       valid_q <= 6'd0;
     end else begin
       valid_q <= {valid_q[4:0], window_valid};
@@ -244,11 +245,8 @@ module milksnake_lane #(
     logic       read_curve_q;
     logic [1:0] read_select_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_curve_q <= 1'b0;
-        read_select_q <= 2'd0;
-      end else if (table_request && !table_write) begin
+    always_ff @(posedge clk) begin
+      if (table_request && !table_write) begin
         read_curve_q <= table_curve;
         read_select_q <= table_curve ? {table_index[4], table_index[0]} : table_index[1:0];
       end

@@ -3,6 +3,7 @@
 module milksnake_stream_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        event_rst_n,
   input  logic        pix_valid,
   output logic        pix_ready,
   input  logic        pix_line_end,
@@ -85,7 +86,9 @@ module milksnake_stream_control (
   logic [8:0]  read_word;
   logic [4:0]  keep;
 
-  logic        transfer_last_q;
+  logic        event_transfer_q;
+  logic        event_last_q;
+  logic        event_first_line_q;
   logic        line_end_q;
   logic        page_end_q;
   logic        page_end_accepted;
@@ -311,17 +314,25 @@ module milksnake_stream_control (
     page_end_q <= pix_page_end;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      transfer_last_q <= 1'b0;
+  // Form the events of each transferred pair
+  // These registers take the register reset, not the core reset, so that a core reset right after a
+  // transfer keeps the events that the pair has already earned. They copy the transfer and first-line
+  // flags for the same reason.
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      event_transfer_q <= 1'b0;
+      event_last_q <= 1'b0;
+      event_first_line_q <= 1'b1;
       event_line_done <= 1'b0;
       event_page_done <= 1'b0;
       event_framing_error <= 1'b0;
     end else begin
-      transfer_last_q <= transfer & (pair_q == LAST_PAIR);
-      event_line_done <= position_transfer & transfer_last_q;
-      event_page_done <= position_transfer & transfer_last_q & page_end_accepted;
-      event_framing_error <= position_transfer & ((line_end_q ^ transfer_last_q) | (page_end_q & ~(transfer_last_q & ~first_line_q)));
+      event_transfer_q <= transfer;
+      event_last_q <= transfer & (pair_q == LAST_PAIR);
+      event_first_line_q <= first_line_q;
+      event_line_done <= event_last_q;
+      event_page_done <= event_last_q & page_end_q & ~event_first_line_q;
+      event_framing_error <= event_transfer_q & ((line_end_q ^ event_last_q) | (page_end_q & ~(event_last_q & ~event_first_line_q)));
     end
   end
 

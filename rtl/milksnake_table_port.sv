@@ -10,11 +10,12 @@ module milksnake_table_port (
   input  logic [1:0]  write_strobe,
   input  logic        engine_idle,
   input  logic        engine_enable,
+  input  logic        core_idle,
   output logic        done,
   output logic        error,
   output logic [15:0] read_data,
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        table_rst_n,
   input  logic        axi_edge_next,
   output logic        table_request,
   output logic        table_write,
@@ -27,29 +28,31 @@ module milksnake_table_port (
 
   // Steps count AXI cycles from the request. The core takes the request at the end of step 0
   // and its read data is valid from the end of step 1, so the data is taken at the end of
-  // step 2. A core reset that began by then has passed the idle synchronizer by step 4.
+  // step 2. The core's idle flag is taken at that same edge, and a core reset that has cleared it by
+  // then makes the access respond SLVERR. The flag is used two edges later, which leaves time for a
+  // reset that lands on the edge to settle.
   localparam logic [2:0] CaptureStep = 3'd2;
   localparam logic [2:0] LastStep = 3'd4;
 
   logic       permitted;
   logic       busy;
   logic [2:0] step;
+  logic       idle_at_capture;
   logic       request_hold;
   logic       fire;
 
   assign permitted = engine_idle && !engine_enable;
 
-  // request, wait and re-check
+  // request, wait and respond
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       busy <= 1'b0;
       step <= '0;
-      request_hold <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
+      idle_at_capture <= 1'b0;
     end else begin
-      request_hold <= start && permitted;
       done <= (start && !permitted) || (busy && step == LastStep);
       if (start) begin
         busy <= permitted;
@@ -59,13 +62,20 @@ module milksnake_table_port (
         step <= step + 3'd1;
         if (step == CaptureStep) begin
           read_data <= table_read_data;
+          idle_at_capture <= core_idle;
         end
         if (step == LastStep) begin
           busy <= 1'b0;
-          error <= !engine_idle;
+          error <= !idle_at_capture;
         end
       end
     end
+  end
+
+  // Hold the request without a reset, so that the AXI reset reaches the core's copy only through the
+  // table reset.
+  always_ff @(posedge axi_clk) begin
+    request_hold <= start && permitted;
   end
 
   // The request is held for a whole AXI cycle, so it is taken on the one core edge that
@@ -73,23 +83,21 @@ module milksnake_table_port (
   assign fire = request_hold && axi_edge_next;
 
   // hand the request to the core
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!table_rst_n) begin
       table_request <= 1'b0;
-      table_write <= 1'b0;
-      table_curve <= 1'b0;
-      table_index <= '0;
-      table_write_data <= '0;
-      table_write_strobe <= '0;
     end else begin
       table_request <= fire;
-      if (fire) begin
-        table_write <= write;
-        table_curve <= word_address[11];
-        table_index <= word_address[11] ? word_address[10:0] : {3'b000, word_address[7:0]};
-        table_write_data <= write_data;
-        table_write_strobe <= write_strobe;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fire) begin
+      table_write <= write;
+      table_curve <= word_address[11];
+      table_index <= word_address[11] ? word_address[10:0] : {3'b000, word_address[7:0]};
+      table_write_data <= write_data;
+      table_write_strobe <= write_strobe;
     end
   end
 
