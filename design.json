@@ -54,7 +54,7 @@
       "+test=tables +seed=7",
       "+test=counters +seed=8",
       "+test=axi +seed=9",
-      "+test=core_reset +seed=10",
+      "+test=core_reset +seed=10 +then=reset_events",
       "+test=axi_reset +seed=11",
       "+test=reset_length +seed=12"
     ]

@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -45,18 +45,18 @@
@@ -13,7 +14,7 @@
 -      "+test=tables +seed=7",
 -      "+test=counters +seed=8",
 -      "+test=axi +seed=9",
--      "+test=core_reset +seed=10",
+-      "+test=core_reset +seed=10 +then=reset_events",
 -      "+test=axi_reset +seed=11",
 -      "+test=reset_length +seed=12"
 +      "+test=workload +seed=1 +revision=b",
@@ -25,12 +26,13 @@
 +      "+test=tables +seed=7 +revision=b",
 +      "+test=counters +seed=8 +revision=b",
 +      "+test=axi +seed=9 +revision=b",
-+      "+test=core_reset +seed=10 +revision=b",
++      "+test=core_reset +seed=10 +revision=b +then=reset_events",
 +      "+test=axi_reset +seed=11 +revision=b",
 +      "+test=reset_length +seed=12 +revision=b"
      ]
    },
    "spec": "doc/plan.rst",
+diff -ruN a/tb/milksnake_tb.sv b/tb/milksnake_tb.sv
 --- a/tb/milksnake_tb.sv
 +++ b/tb/milksnake_tb.sv
 @@ -165,6 +165,7 @@
@@ -41,13 +43,17 @@
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -190,9 +191,14 @@
-       "core_reset":  test_core_reset();
+@@ -191,6 +192,7 @@
        "axi_reset":   test_axi_reset();
        "reset_length": test_reset_length();
+       "reset_events": ;
 +      "clamp":       ;
        default:       bench_fail({"unknown test ", test_name});
      endcase
+ 
+@@ -199,6 +201,10 @@
+     if (test_name == "reset_events" || $test$plusargs("then=reset_events"))
+       test_reset_events();
  
 +    // Run the clamp test alone or after another test, from its own reset, since sign-off allows twelve runs
 +    if (test_name == "clamp" || $test$plusargs("then=clamp"))
@@ -56,7 +62,8 @@
      finish_run();
    end
  
---- /dev/null
+diff -ruN a/tb/milksnake_tb_clamp_tests.svh b/tb/milksnake_tb_clamp_tests.svh
+--- a/tb/milksnake_tb_clamp_tests.svh
 +++ b/tb/milksnake_tb_clamp_tests.svh
 @@ -0,0 +1,449 @@
 +// Residual clamp tests

@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -45,18 +45,18 @@
@@ -13,7 +14,7 @@
 -      "+test=tables +seed=7 +revision=b",
 -      "+test=counters +seed=8 +revision=b",
 -      "+test=axi +seed=9 +revision=b",
--      "+test=core_reset +seed=10 +revision=b",
+-      "+test=core_reset +seed=10 +revision=b +then=reset_events",
 -      "+test=axi_reset +seed=11 +revision=b",
 -      "+test=reset_length +seed=12 +revision=b"
 +      "+test=workload +seed=1 +revision=c",
@@ -25,12 +26,13 @@
 +      "+test=tables +seed=7 +revision=c",
 +      "+test=counters +seed=8 +revision=c +then=error_saturation",
 +      "+test=axi +seed=9 +revision=c +then=error_clear",
-+      "+test=core_reset +seed=10 +revision=c",
++      "+test=core_reset +seed=10 +revision=c +then=reset_events",
 +      "+test=axi_reset +seed=11 +revision=c",
 +      "+test=reset_length +seed=12 +revision=c"
      ]
    },
    "spec": "doc/plan.rst",
+diff -ruN a/tb/milksnake_tb.sv b/tb/milksnake_tb.sv
 --- a/tb/milksnake_tb.sv
 +++ b/tb/milksnake_tb.sv
 @@ -166,17 +166,19 @@
@@ -55,16 +57,16 @@
  
      case (test_name)
        "workload":    test_workload();
-@@ -192,6 +194,8 @@
-       "axi_reset":   test_axi_reset();
+@@ -193,6 +195,8 @@
        "reset_length": test_reset_length();
+       "reset_events": ;
        "clamp":       ;
 +      "error_saturation": ;
 +      "error_clear": ;
        default:       bench_fail({"unknown test ", test_name});
      endcase
  
-@@ -199,6 +203,12 @@
+@@ -205,6 +209,12 @@
      if (test_name == "clamp" || $test$plusargs("then=clamp"))
        test_clamp();
  
@@ -77,6 +79,7 @@
      finish_run();
    end
  
+diff -ruN a/tb/milksnake_tb_common.svh b/tb/milksnake_tb_common.svh
 --- a/tb/milksnake_tb_common.svh
 +++ b/tb/milksnake_tb_common.svh
 @@ -191,10 +191,12 @@
@@ -112,6 +115,7 @@
        bench_fail($sformatf("ERROR_COUNT %0d, bench counted %0d", data, errors));
      read_status(idle, halted, framing);
      if (framing != (errors > 0))
+diff -ruN a/tb/milksnake_tb_control_tests.svh b/tb/milksnake_tb_control_tests.svh
 --- a/tb/milksnake_tb_control_tests.svh
 +++ b/tb/milksnake_tb_control_tests.svh
 @@ -150,7 +150,7 @@
@@ -123,7 +127,8 @@
        bench_fail($sformatf("counter at %h reads %0d after a clear accepted at cycle %0d, bench counted %0d", address,
                             data, accepted, expected));
    endtask
---- /dev/null
+diff -ruN a/tb/milksnake_tb_error_tests.svh b/tb/milksnake_tb_error_tests.svh
+--- a/tb/milksnake_tb_error_tests.svh
 +++ b/tb/milksnake_tb_error_tests.svh
 @@ -0,0 +1,252 @@
 +// ERROR_COUNT saturation test
@@ -378,6 +383,7 @@
 +    check_counters(-1, -1, cleared);
 +    engine_stop("after the fill page");
 +  endtask
+diff -ruN a/tb/milksnake_tb_pkg.sv b/tb/milksnake_tb_pkg.sv
 --- a/tb/milksnake_tb_pkg.sv
 +++ b/tb/milksnake_tb_pkg.sv
 @@ -38,7 +38,9 @@

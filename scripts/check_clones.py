@@ -46,9 +46,13 @@ def liberty_cells(paths):
 def open_group(cells, groups, kind, arguments):
     parent = groups[-1] if groups else None
     if kind == "cell" and arguments:
-        cell = {"name": arguments[0], "pins": {}, "clock_gate": False}
+        cell = {"name": arguments[0], "pins": {}, "clock_gate": False, "storage": []}
         cells[arguments[0]] = cell
         return {"kind": "cell", "cell": cell}
+    if kind in ("ff", "latch", "statetable", "memory") and parent and parent["kind"] == "cell":
+        storage = {"kind": kind, "attributes": {}}
+        parent["cell"]["storage"].append(storage)
+        return {"kind": "storage", "storage": storage}
     if kind in ("pin", "bus") and parent and parent["kind"] in ("cell", "bus"):
         cell = parent["cell"]
         pins = []
@@ -61,6 +65,9 @@ def open_group(cells, groups, kind, arguments):
 
 
 def set_attribute(group, name, value):
+    if group["kind"] == "storage":
+        group["storage"]["attributes"][name] = value
+        return
     if group["kind"] == "cell" and name == "clock_gating_integrated_cell":
         group["cell"]["clock_gate"] = True
     if group["kind"] not in ("pin", "bus"):

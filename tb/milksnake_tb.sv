@@ -190,8 +190,14 @@ module milksnake_tb;
       "core_reset":  test_core_reset();
       "axi_reset":   test_axi_reset();
       "reset_length": test_reset_length();
+      "reset_events": ;
       default:       bench_fail({"unknown test ", test_name});
     endcase
+
+    // Run the reset event sweep alone or after another test, from its own reset, since sign-off allows
+    // twelve runs
+    if (test_name == "reset_events" || $test$plusargs("then=reset_events"))
+      test_reset_events();
 
     finish_run();
   end

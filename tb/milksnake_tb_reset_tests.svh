@@ -29,11 +29,11 @@
     return value;
   endfunction
 
-  // A table write lands on the third core edge after its acceptance, unless a reset was asserted before
+  // A table write lands whole unless a reset was asserted before the edge that accepted its address
   task automatic check_table_write(bit [13:0] address, bit [31:0] value, longint accepted, longint asserted);
     bit [31:0] data;
     bit dynamic;
-    bit landed = (asserted >= accepted + 3);
+    bit landed = (asserted >= accepted);
     bit [15:0] expected = landed ? value[15:0] : 16'(predicted_read(address, dynamic));
     axi_read(address, data);
     if (data != {16'b0, expected})
@@ -410,4 +410,169 @@
     send(page);
     wait_settled("reset_length, tall page", 60000);
     u_source.stall_percent = 0;
+  endtask
+
+  // Events of the pairs transferred in one page, counted at the port
+  typedef struct {
+    int transfers;
+    int lines;
+    int pages;
+    int errors;
+  } event_tally;
+
+  // Count the events of a pair transferred at this edge, as the framing rules give them
+  function automatic void tally_transfer(inout event_tally tally);
+    int line = tally.transfers / PairCount;
+    bit last = (tally.transfers % PairCount == PairCount - 1);
+    if (pix_line_end != last || (pix_page_end && (!last || line == 0)))
+      tally.errors++;
+    if (last)
+      tally.lines++;
+    if (last && pix_page_end && line > 0)
+      tally.pages++;
+    tally.transfers++;
+  endfunction
+
+  function automatic string pair_name(int index);
+    if (index < 0)
+      return "none";
+    return $sformatf("line %0d pair %0d", index / PairCount, index % PairCount);
+  endfunction
+
+  // Stream a two-line page and assert core_rst_n half a cycle after the edge that lies offset edges from
+  // the transfer of the pair under test. The counters must then hold the events of every pair transferred
+  // up to and including that edge.
+  task automatic reset_event_point(string sweep, int target, bit [1:0] flags, int pause_cycles, int offset,
+                                   inout int mismatches, output bit target_on_axi_edge);
+    milksnake_stream_page page = scene_page(2, 1, 0);
+    event_tally tally = '{default: 0};
+    longint planned = -1;
+    longint target_cycle = -1;
+    longint asserted = -1;
+    bit [31:0] lines;
+    bit [31:0] pages;
+    bit [31:0] errors;
+    bit idle;
+    bit halted;
+    bit framing;
+    bit match;
+    string shift;
+    string phase;
+    string verdict;
+
+    // Framing errors on pair 2046 of both lines, and the flags of the pair under test
+    page.flag_override[PairCount - 2] = 2'b01;
+    page.flag_override[2 * PairCount - 2] = 2'b01;
+    page.flag_override[target] = flags;
+    page.pause_line = 0;
+    page.pause_pair = 1000;
+    page.pause_cycles = pause_cycles;
+
+    axi_write(CounterClearAddress, 3'b111);
+    send(page);
+
+    // Place the assertion from the transfer three pairs before the pair under test, so that even the
+    // earliest point rests on an observed transfer. Line 1 runs at full rate from there on.
+    fork
+      engine_start();
+      while (asserted < 0) begin
+        @(posedge core_clk);
+        if (pix_valid && pix_ready) begin
+          tally_transfer(tally);
+          if (tally.transfers == target - 2) begin
+            planned = core_cycle + 3 + offset;
+            target_on_axi_edge = !u_monitor.axi_edge_next;
+          end
+          if (tally.transfers == target + 1)
+            target_cycle = core_cycle;
+        end
+        if (core_cycle == planned) begin
+          @(negedge core_clk);
+          asserted = core_cycle;
+          assert_resets(1, 0);
+        end
+      end
+    join
+    if (target_cycle != ((offset >= 0) ? asserted - offset : -1))
+      bench_fail($sformatf("reset_events: the pair under test was transferred at cycle %0d, planned for %0d",
+                           target_cycle, asserted - offset));
+
+    // Four axi_clk cycles, the specified minimum
+    #(period_ns * 8.0);
+    release_resets();
+
+    // Leave the halt, then read the counters with the engine stopped
+    wait_halted(1);
+    axi_write(ControlAddress, 0);
+    wait_idle($sformatf("after a core reset at offset %0d", offset));
+    wait_halted(0);
+    axi_read(LineCountAddress, lines);
+    axi_read(PageCountAddress, pages);
+    axi_read(ErrorCountAddress, errors);
+    read_status(idle, halted, framing);
+
+    match = (lines == 32'(tally.lines) && pages == 32'(tally.pages) && errors == 32'(tally.errors)
+             && framing == (tally.errors > 0));
+    if (!match)
+      mismatches++;
+
+    // Report the point, with strings set apart since Verilator pads a string chosen by ?: to the longer one
+    shift = $sformatf("%0d", offset);
+    if (offset > 0)
+      shift = {"+", shift};
+    phase = "between axi_clk edges";
+    if (target_on_axi_edge)
+      phase = "on an axi_clk edge";
+    verdict = "";
+    if (!match)
+      verdict = ", MISMATCH";
+    $display("reset_events: %s %s, offset %s, last pair %s: expected %0d %0d %0d %0d, read %0d %0d %0d %0d%s", sweep,
+             phase, shift, pair_name(tally.transfers - 1), tally.lines, tally.pages, tally.errors, tally.errors > 0,
+             lines, pages, errors, framing, verdict);
+  endtask
+
+  // Core reset asserted on each edge from three before to two after the transfer of the page's last pair,
+  // and of a framing error in mid-line, on both phases of axi_clk
+  task automatic test_reset_events();
+    int mismatches = 0;
+    int points = 0;
+    string sweep;
+    int target;
+    bit [1:0] flags;
+    bit on_axi_edge;
+    bit phases [2];
+
+    // No table is loaded, because no window is completed before a core reset ends the two-line page
+    start_run(int'(core_cycle) + 200000);
+    axi_write(CounterClearAddress, 3'b111);
+    $display("reset_events: counters read as lines, pages, errors and STATUS.FRAMING_ERROR");
+
+    // A one-cycle pause in line 0 moves line 1 to the other phase of axi_clk
+    for (int kind = 0; kind < 2; kind++)
+      for (int pause_cycles = 0; pause_cycles < 2; pause_cycles++) begin
+        if (kind == 0) begin
+          target = 2 * PairCount - 1;
+          flags = 2'b11;
+          sweep = "pair 2047 of the last line";
+        end else begin
+          target = PairCount + 300;
+          flags = pause_cycles ? 2'b10 : 2'b01;
+          sweep = "pix_line_end on line 1 pair 300";
+          if (pause_cycles)
+            sweep = "pix_page_end on line 1 pair 300";
+        end
+        for (int offset = -3; offset <= 2; offset++) begin
+          reset_event_point(sweep, target, flags, pause_cycles, offset, mismatches, on_axi_edge);
+          points++;
+        end
+        phases[pause_cycles] = on_axi_edge;
+        if (pause_cycles == 1 && phases[0] == phases[1])
+          bench_fail($sformatf("reset_events: %s fell on one phase of axi_clk only", sweep));
+      end
+
+    if (mismatches > 0)
+      bench_fail($sformatf("reset_events: %0d of %0d points read counters other than the events of the pairs %s",
+                           mismatches, points, "transferred before the core reset"));
+    else
+      $display("reset_events: %0d points agree", points);
   endtask
