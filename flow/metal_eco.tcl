@@ -242,86 +242,200 @@ foreach load [loads_of $event_net] {
         both { lappend common_loads $load }
     }
 }
-if {[llength $common_loads] != 1} {
-    error "expected one gate that serves both the count and the flag, found [llength $common_loads]"
+if {[llength $common_loads] > 1} {
+    error "expected at most one gate that serves both the count and the flag, found [llength $common_loads]"
 }
 
-# The common gate's output must read 1 whenever the event is low, so that the gated form of that output
+# A gate that serves both must read 1 whenever the event is low, so that the gated form of its output
 # is the output ORed with the full count. Its count loads then take that form, from the inverter among
-# them, whose output is the tap.
-set common_gate [[lindex $common_loads 0] getInst]
-set common_net [[lindex [lmap iterm [$common_gate getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-set other_inputs [lmap iterm [$common_gate getITerms] {
-    expr {[$iterm isInputSignal] && [$iterm getNet] ne $event_net ? [[$iterm getNet] getName] : [continue]}
-}]
-for {set pattern 0} {$pattern < (1 << [llength $other_inputs])} {incr pattern} {
-    set values [dict create [$event_net getName] 0]
-    foreach name $other_inputs position [lsearch -all $other_inputs *] {
-        dict set values $name [expr {($pattern >> $position) & 1}]
-    }
-    if {[net_value $common_net $values] != 1} {
-        error "[$common_gate getName] does not read 1 with the event low"
-    }
-}
+# them, whose output is the tap. Without such a gate the flag's loads keep the raw event on their own.
 set enable_net NULL
+set enable_loads {}
+set common_net NULL
 set common_count_loads {}
-foreach load [loads_of $common_net] {
-    set kind [reach_kind $load]
-    if {$kind eq "both"} {
-        error "[pin_name $load] serves both the count and the flag"
+if {[llength $common_loads] == 1} {
+    set common_gate [[lindex $common_loads 0] getInst]
+    set common_net [[lindex [lmap iterm [$common_gate getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set other_inputs [lmap iterm [$common_gate getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne $event_net ? [[$iterm getNet] getName] : [continue]}
+    }]
+    for {set pattern 0} {$pattern < (1 << [llength $other_inputs])} {incr pattern} {
+        set values [dict create [$event_net getName] 0]
+        foreach name $other_inputs position [lsearch -all $other_inputs *] {
+            dict set values $name [expr {($pattern >> $position) & 1}]
+        }
+        if {[net_value $common_net $values] != 1} {
+            error "[$common_gate getName] does not read 1 with the event low"
+        }
     }
-    if {$kind ne "count"} {
-        continue
+    set enable_net NULL
+    set common_count_loads {}
+    foreach load [loads_of $common_net] {
+        set kind [reach_kind $load]
+        if {$kind eq "both"} {
+            error "[pin_name $load] serves both the count and the flag"
+        }
+        if {$kind ne "count"} {
+            continue
+        }
+        set master [[$load getInst] getMaster]
+        if {$enable_net eq "NULL" && [string match *_inv_* [$master getName]]} {
+            set enable_net [[[$load getInst] findITerm Y] getNet]
+        } else {
+            lappend common_count_loads $load
+        }
     }
-    set master [[$load getInst] getMaster]
-    if {$enable_net eq "NULL" && [string match *_inv_* [$master getName]]} {
-        set enable_net [[[$load getInst] findITerm Y] getNet]
-    } else {
-        lappend common_count_loads $load
+    if {$enable_net eq "NULL"} {
+        error "no inverter among the count loads of [$common_net getName]"
     }
+    set enable_loads [loads_of $enable_net]
+    puts "counter: [llength $event_loads] event loads on the count, common gate [$common_gate getName],\
+        enable [$enable_net getName] with [llength $enable_loads] loads, [llength $common_count_loads] more count loads"
+} else {
+    puts "counter: [llength $event_loads] event loads on the count, no gate serves both the count and the flag"
 }
-if {$enable_net eq "NULL"} {
-    error "no inverter among the count loads of [$common_net getName]"
-}
-set enable_loads [loads_of $enable_net]
-puts "counter: [llength $event_loads] event loads on the count, common gate [$common_gate getName],\
-    enable [$enable_net getName] with [llength $enable_loads] loads, [llength $common_count_loads] more count loads"
 
-# Find the CONFIG select of read-data bit 5 (TEMPLATE_COUNT is 36, so CONFIG sets bits 2 and 5): the net,
-# after its last buffer, that reaches the capture registers of those two bits and no other register, and
-# the qualifier that it is ANDed with in bit 5.
+# Find the CONFIG select of read-data bit 5 (TEMPLATE_COUNT is 36, so CONFIG sets bits 2 and 5) and the
+# qualifier that it is ANDed with there, by their functions. Each net of bit 5's cone is evaluated over
+# every value of the AXI slave's word address, access kind and state at once, one bit a pattern, and the
+# other registers of its cone take two random fills. The select reads 1 exactly at CONFIG's word address
+# (0x00B), whatever the other registers hold, and the select ANDed with the qualifier reads 1 exactly on
+# a register read of CONFIG in the accept state (state 1), which is when the capture register loads it.
 set capture_5 [register_named u_axi_slave.rdata\[5\]]
 set capture_2 [register_named u_axi_slave.rdata\[2\]]
 set capture_9 [register_named u_axi_slave.rdata\[9\]]
-set select_pin NULL
-foreach net [cone_nets [[$capture_5 findITerm D] getNet]] {
-    if {[$net isSpecial] || [catch {driver_of $net} driver]} {
-        continue
+set pattern_bits 15
+set pattern_count [expr {1 << $pattern_bits}]
+set all_patterns [expr {(1 << $pattern_count) - 1}]
+
+# the patterns in which bit 'bit' of the pattern's index is set
+proc pattern_vector {bit} {
+    global pattern_count all_patterns
+    set width [expr {1 << ($bit + 1)}]
+    set block [expr {((1 << ($width / 2)) - 1) << ($width / 2)}]
+    expr {$block * ($all_patterns / ((1 << $width) - 1))}
+}
+
+set pattern_registers {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend pattern_registers [register_named u_axi_slave.word_address\[$bit\]]
+}
+lappend pattern_registers [register_named u_axi_slave.access_write]
+lappend pattern_registers [register_named u_axi_slave.state\[0\]] [register_named u_axi_slave.state\[1\]]
+set known_vectors [dict create]
+foreach inst $pattern_registers bit [lsearch -all $pattern_registers *] {
+    dict set known_vectors [[[$inst findITerm Q] getNet] getName] [pattern_vector $bit]
+}
+
+# A net's vector under one fill, and whether a register outside the patterns reaches it.
+proc net_vector {net fill} {
+    global known_vectors all_patterns pattern_count vector_memo
+    set name [$net getName]
+    if {[dict exists $known_vectors $name]} {
+        return [list [dict get $known_vectors $name] 0]
     }
-    set loads [loads_of $net]
-    if {[llength $loads] != 2 || [is_register [$driver getInst]]} {
-        continue
+    if {[info exists vector_memo($fill,$name)]} {
+        return $vector_memo($fill,$name)
     }
-    set reached [lsort -unique [concat {*}[lmap load $loads { registers_reached $load }]]]
-    if {$reached ne [lsort [list $capture_2 $capture_5]]} {
-        continue
+    set driver [driver_of $net]
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+        set vector 0
+        for {set filled 0} {$filled < $pattern_count} {incr filled 30} {
+            set vector [expr {($vector << 30) | int(rand() * (1 << 30))}]
+        }
+        set result [list [expr {$vector & $all_patterns}] 1]
+    } else {
+        set function [get_property [lindex [get_lib_pins [[$inst getMaster] getName]/[[$driver getMTerm] getName]] 0] function]
+        set expression ""
+        set free 0
+        foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+&|^()]| +} $function] {
+            switch -regexp -- $token {
+                {^[A-Za-z_]} {
+                    lassign [net_vector [[$inst findITerm $token] getNet] $fill] vector input_free
+                    append expression $vector
+                    set free [expr {$free || $input_free}]
+                }
+                {^1$} { append expression $all_patterns }
+                {^0$} { append expression 0 }
+                {^!$} { append expression " ~" }
+                {^[*&]$} { append expression " & " }
+                {^[+|]$} { append expression " | " }
+                {^\^$} { append expression " ^ " }
+                default { append expression $token }
+            }
+        }
+        set result [list [expr "($expression) & $all_patterns"] $free]
     }
-    foreach load $loads {
-        set gate [$load getInst]
-        if {$capture_5 in [registers_reached $load] && [string match *_a21oi_* [[$gate getMaster] getName]]
-            && [[$load getMTerm] getName] in {A1 A2}} {
-            set select_pin $load
+    set vector_memo($fill,$name) $result
+    return $result
+}
+
+set config_address 0x00B
+set select_target 0
+set read_target 0
+for {set pattern 0} {$pattern < $pattern_count} {incr pattern} {
+    if {($pattern & 0xFFF) == $config_address} {
+        set select_target [expr {$select_target | (1 << $pattern)}]
+        if {($pattern >> 12) == 2} {
+            set read_target [expr {$read_target | (1 << $pattern)}]
         }
     }
 }
-if {$select_pin eq "NULL"} {
-    error "no CONFIG select found on an AND input in read-data bit 5"
+set select_nets {}
+set address_nets {}
+foreach net [cone_nets [[$capture_5 findITerm D] getNet]] {
+    if {[$net isSpecial] || [catch {driver_of $net} driver] || [is_register [$driver getInst]]} {
+        continue
+    }
+    expr {srand(5)}
+    lassign [net_vector $net 0] first free
+    if {$free} {
+        continue
+    }
+    expr {srand(6)}
+    lassign [net_vector $net 1] second free
+    if {$first != $second} {
+        continue
+    }
+    lappend address_nets [list $net $first]
+    if {$first == $select_target || $first == $read_target} {
+        lappend select_nets $net
+    }
 }
-set select_net [$select_pin getNet]
-set partner [expr {[[$select_pin getMTerm] getName] eq "A1" ? "A2" : "A1"}]
-set qualifier_net [[[$select_pin getInst] findITerm $partner] getNet]
+# A qualifier that reads 0 on such a read serves too, through a mux on a spare.
+set select_net NULL
+set low_qualifier NULL
+foreach net $select_nets {
+    set select_vector [lindex [net_vector $net 0] 0]
+    foreach candidate $address_nets {
+        lassign $candidate qualifier vector
+        if {($vector & $select_vector) == $read_target} {
+            set select_net $net
+            set qualifier_net $qualifier
+            break
+        }
+        if {$low_qualifier eq "NULL" && ($all_patterns & ~$vector & $select_vector) == $read_target} {
+            set low_qualifier [list $net $qualifier]
+        }
+    }
+    if {$select_net ne "NULL"} {
+        break
+    }
+}
+if {$select_net eq "NULL" && $low_qualifier ne "NULL"} {
+    lassign $low_qualifier select_net qualifier_net
+    set qualifier_low 1
+} else {
+    set qualifier_low 0
+}
+if {$select_net eq "NULL"} {
+    error "no CONFIG select and qualifier found among [llength $address_nets] address nets of read-data bit 5\
+        ([llength $select_nets] selects)"
+}
+set select_pin [lindex [loads_of $select_net] 0]
 set read_net [[$capture_9 findITerm D] getNet]
-puts "config: select [$select_net getName] and qualifier [$qualifier_net getName] at [pin_name $select_pin],\
+puts "config: select [$select_net getName] and qualifier [$qualifier_net getName][expr {$qualifier_low ? " (low)" : ""}],\
     read-data bit 9 on [$read_net getName]"
 
 # Open an incremental route, which must see every edit that follows. Fill stays where it is.
@@ -361,6 +475,7 @@ puts $out [format "taps of the count at (%.1f, %.1f) um, of the read path at (%.
 close $out
 
 # Take the free spare of a master nearest a point.
+set spares_taken {}
 proc take_spare {master point} {
     global spares
     set best NULL
@@ -373,6 +488,7 @@ proc take_spare {master point} {
         error "no free spare $master"
     }
     dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+    lappend ::spares_taken [$best getName]
     puts "spare: [$best getName] at ([microns [lindex [centre $best] 0]], [microns [lindex [centre $best] 1]]) um"
     return $best
 }
@@ -414,16 +530,12 @@ proc patch_net {name} {
 # Gate the count's event where the count is full. The gates sit on the spares nearest the counter's
 # taps, and each net that runs back to the counter leaves a mux2 or an inverter.
 set event_mux [take_spare sg13g2_mux2_1 $counter_point]
-set enable_mux [take_spare sg13g2_mux2_1 [centre $event_mux]]
 set top_inverter [take_spare sg13g2_inv_1 [centre $event_mux]]
 set full_gate [take_spare sg13g2_nor2_1 [centre $event_mux]]
-set hold_inverter [take_spare sg13g2_inv_1 [centre $enable_mux]]
 
 set top_low [patch_net eco_count_top_low]
 set full [patch_net eco_count_full]
 set event_gated [patch_net eco_count_event]
-set enable_gated [patch_net eco_count_enable]
-set hold_gated [patch_net eco_count_hold]
 
 # full = bit 15 and the carry of bits 0 to 14
 attach $top_inverter A $top_bit
@@ -437,28 +549,46 @@ attach $full_gate Y $full
 attach $event_mux S $full
 attach $event_mux A0 $event_net
 attach $event_mux X $event_gated
-attach $enable_mux S $full
-attach $enable_mux A0 $enable_net
-attach $enable_mux X $enable_gated
-attach $hold_inverter A $enable_gated
-attach $hold_inverter Y $hold_gated
-
-# move the count's loads onto the gated nets
 foreach load $event_loads {
     move_load $load $event_gated
 }
-foreach load $enable_loads {
-    move_load $load $enable_gated
-}
-foreach load $common_count_loads {
-    move_load $load $hold_gated
+
+# the common gate's count enable and its other count loads
+if {$enable_net ne "NULL"} {
+    set enable_mux [take_spare sg13g2_mux2_1 [centre $event_mux]]
+    set hold_inverter [take_spare sg13g2_inv_1 [centre $enable_mux]]
+    set enable_gated [patch_net eco_count_enable]
+    set hold_gated [patch_net eco_count_hold]
+    attach $enable_mux S $full
+    attach $enable_mux A0 $enable_net
+    attach $enable_mux X $enable_gated
+    attach $hold_inverter A $enable_gated
+    attach $hold_inverter Y $hold_gated
+    foreach load $enable_loads {
+        move_load $load $enable_gated
+    }
+    foreach load $common_count_loads {
+        move_load $load $hold_gated
+    }
 }
 
 # OR the CONFIG select into read-data bit 9 for REVISION 2, on the spares nearest the read path's taps.
+# A low qualifier first passes the select through a mux, whose output then serves as both AND inputs.
 set revision_gate [take_spare sg13g2_a21oi_1 $config_point]
 set revision_inverter [take_spare sg13g2_inv_1 [centre $revision_gate]]
 set revision_low [patch_net eco_revision_low]
 set revision_read [patch_net eco_revision_read]
+set tap_select $select_net
+set tap_qualifier $qualifier_net
+if {$qualifier_low} {
+    set qualifier_mux [take_spare sg13g2_mux2_1 [centre $revision_gate]]
+    set revision_select [patch_net eco_revision_select]
+    attach $qualifier_mux S $qualifier_net
+    attach $qualifier_mux A0 $select_net
+    attach $qualifier_mux X $revision_select
+    set select_net $revision_select
+    set qualifier_net $revision_select
+}
 attach $revision_gate A1 $select_net
 attach $revision_gate A2 $qualifier_net
 attach $revision_gate B1 $read_net
@@ -525,8 +655,10 @@ write_verilog -remove_cells $fill_cells $metal_dir/12_final.v
 # the loads that the patch moved, with their nets before, for the bad cases of the proof
 set out [open $reports/metal_eco_nets.txt w]
 puts $out "event [$event_net getName] [join [lmap load $event_loads { pin_name $load }]]"
-puts $out "enable [$enable_net getName] [join [lmap load $enable_loads { pin_name $load }]]"
-puts $out "hold [$common_net getName] [join [lmap load $common_count_loads { pin_name $load }]]"
+if {$enable_net ne "NULL"} {
+    puts $out "enable [$enable_net getName] [join [lmap load $enable_loads { pin_name $load }]]"
+    puts $out "hold [$common_net getName] [join [lmap load $common_count_loads { pin_name $load }]]"
+}
 puts $out "read [$read_net getName] [pin_name [$capture_9 findITerm D]]"
 close $out
 
@@ -573,8 +705,12 @@ proc path_slack {pin delay scene} {
     expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}
 }
 
-set table_nets [concat $patch_nets [list [$event_net getName] [$top_bit getName] [$carry_net getName] \
-    [$enable_net getName] [$select_net getName] [$qualifier_net getName] [$read_net getName]]]
+set table_nets $patch_nets
+foreach net [list $event_net $top_bit $carry_net $enable_net $tap_select $tap_qualifier $read_net] {
+    if {$net ne "NULL" && [$net getName] ni $table_nets} {
+        lappend table_nets [$net getName]
+    }
+}
 set out [open $reports/metal_eco_table.txt w]
 puts $out [format "%-26s %-36s %6s %-30s %6s %5s %8s %8s %s" net driver length layers load slew setup hold loads]
 foreach name $table_nets {
@@ -605,7 +741,7 @@ set out [open $reports/metal_eco.rpt w]
 puts $out "cells added [llength $cells_added]: $cells_added"
 puts $out "cells removed $cells_removed"
 puts $out "cells resized or moved [llength $cells_changed]: $cells_changed"
-puts $out "spare gates taken [llength [list $event_mux $enable_mux $top_inverter $full_gate $hold_inverter $revision_gate $revision_inverter]]"
+puts $out "spare gates taken [llength $spares_taken]: $spares_taken"
 puts $out "nets rerouted [llength $rerouted], on Metal4 and Metal5 [llength $long_nets]"
 puts $out "router violations after routing $drc_count"
 puts $out "antenna violations after routing $antenna_violations"
