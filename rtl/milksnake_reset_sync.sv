@@ -18,6 +18,9 @@ module milksnake_reset_sync #(
       first_stage <= async_rst_n;
       second_stage <= first_stage;
     end
+
+    // Scan reaches both stages, so test mode needs no bypass here.
+    assign sync_rst_n = second_stage;
   end else begin : gen_async
     // assert at once, release after two edges
     always_ff @(posedge clk or negedge async_rst_n) begin
@@ -29,9 +32,9 @@ module milksnake_reset_sync #(
         second_stage <= first_stage;
       end
     end
-  end
 
-  // The pin bypasses both stages in test mode, so that the tester drives every reset directly.
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+    // The pin bypasses both stages in test mode, so that the tester drives the reset directly.
+    assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  end
 
 endmodule
