@@ -254,7 +254,9 @@ Clearing ENABLE stops the engine at a line boundary:
   stays low;
 - otherwise the engine first takes the rest of the line, however long the
   source stalls, and stops at its turnaround if the write's core edge is
-  not later than that turnaround. Use a core reset to stop it at once;
+  not later than that turnaround. If ENABLE is set again with its core
+  edge not later than that turnaround, the engine does not stop. Use a
+  core reset to stop it at once;
 - a page tail that is still due at that turnaround is then flushed, with
   pix_ready low, so that the old page is finished with its own tables.
   The flush makes position 0 of the first tail line still due at the edge
@@ -272,9 +274,10 @@ Clearing ENABLE stops the engine at a line boundary:
 
 STATUS.IDLE is set when the engine is stopped, any due tail has been
 flushed and the last pulse code has left the output register. It is clear
-in reset and falls within 4 axi_clk cycles of ENABLE being set. Tables
-(curve and exposure) can be read and written only while STATUS.IDLE is set
-and CONTROL.ENABLE is clear.
+in reset and falls within 4 axi_clk cycles of ENABLE being set. A read
+accepted 12 axi_clk cycles or more after the edge at which the engine
+stops returns IDLE set. Tables (curve and exposure) can be read and
+written only while STATUS.IDLE is set and CONTROL.ENABLE is clear.
 
 Registers
 ---------
@@ -282,7 +285,8 @@ Registers
 Registers are 32 bits wide and clocked by s_axi_aclk. Byte strobes are
 honoured everywhere, tables included. Reserved bits read as 0 and ignore
 writes. An address that is not listed reads as 0, ignores writes and
-responds OKAY.
+responds OKAY. A write to a read-only register is ignored and responds
+OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +303,9 @@ responds OKAY.
    * - 0x0004
      - STATUS
      - RO
-     - [0] IDLE, [1] HALTED (set by a core reset, cleared when the core
-       sees ENABLE clear), [8] FRAMING_ERROR (sticky)
+     - [0] IDLE, clear while HALTED is set, [1] HALTED (set by a core
+       reset, cleared when the core sees ENABLE clear), [8] FRAMING_ERROR
+       (sticky)
    * - 0x0008
      - THRESHOLD
      - RW
@@ -362,15 +367,20 @@ responds OKAY.
 Templates ``t`` at or above TEMPLATE_COUNT are not implemented and behave
 as unlisted addresses. A write to THRESHOLD, DEFAULT_CLASS,
 MODULATION_CONTROL or a template while the engine runs takes effect at an
-unspecified pixel: write them while STATUS.IDLE is set.
+unspecified pixel, and the pixels in the pipeline when it lands may get
+codes that neither the old nor the new values give: write them while
+STATUS.IDLE is set.
 
 The counters and FRAMING_ERROR live in the core domain. An event belongs
 to the edge that transfers its pair: pair 2047 of a line for LINE_COUNT
 (and for PAGE_COUNT on a page's last line), and the offending pair for
-ERROR_COUNT. A COUNTER_CLEAR write removes the events of every pair
-transferred before the edge that accepts its address, and the cleared
-counter counts every event from that edge on, on either phase of
-s_axi_aclk. FRAMING_ERROR is cleared and set with ERROR_COUNT.
+ERROR_COUNT. A read returns the counters and FRAMING_ERROR with the events
+of every pair transferred up to the fourth core_clk edge before the edge
+that accepts its address, and of none after it. A COUNTER_CLEAR write
+removes the events of every pair transferred before the edge that accepts
+its address, and the cleared counter counts every event from that edge on,
+on either phase of s_axi_aclk. FRAMING_ERROR is cleared and set with
+ERROR_COUNT.
 
 In revision C, ERROR_COUNT saturates. A pair with a framing error that
 arrives while the count is 0xFFFF leaves it at 0xFFFF, and FRAMING_ERROR is
@@ -413,26 +423,30 @@ A table access is refused unless, when it is decided, STATUS.IDLE is set
 and CONTROL.ENABLE is clear. A refused access responds SLVERR, returns 0
 and has no effect on any table or on the image. The table operation of an
 accepted access ends at the third rising edge of s_axi_aclk after the
-edge that accepted its address. A core reset asserted before that edge
-makes the access respond SLVERR, and a read then returns 0. A core reset
+edge that accepted its address, and the response is decided at that edge
+together with the read data. A core reset asserted before that edge makes
+the access respond SLVERR, and a read then returns 0. A core reset
 asserted at or after that edge, while the response waits, finds the
-operation complete, and the response may be OKAY or SLVERR. A write
-reaches the table at the third rising edge of core_clk after the edge that
-accepted its address. A reset of either kind asserted before that core_clk
-edge cancels the write, and one asserted after it leaves the write in
-place, whatever the response. From the rise of core_rst_n, table accesses
-are refused for at least 3 and at most 8 axi_clk cycles, after which IDLE
-is set if the engine is stopped.
+operation complete, and the access responds OKAY. A write reaches the
+table at the third rising edge of core_clk after the edge that accepted
+its address. A reset of either kind asserted before the edge that accepted
+the address cancels the write, and one asserted after it leaves the write
+in place, whatever the response. A reset asserted close to that edge may
+do either, but the write lands whole at its own entry or not at all, and
+no other entry changes. From the rise of core_rst_n, table accesses are
+refused for at least 3 and at most 8 axi_clk cycles, counted to the edge
+that accepts the access's address, after which IDLE is set if the engine
+is stopped.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave serves one transaction at a time. It takes a write when both
-its address and its data are valid, and asserts AWREADY and WREADY
-together. A write is waiting only when both AWVALID and WVALID are high,
-so an address alone does not hold back a read. If a write and a read are
-both waiting in the same cycle, the write is served first, so a read of the
-same address returns the new value. Otherwise transactions are served in the order they arrive. A
+The slave serves one transaction at a time. It takes a write when both its
+address and its data are valid, and asserts AWREADY and WREADY together. A
+write is waiting only when both AWVALID and WVALID are high, so an address
+alone does not hold back a read. If a write and a read are both waiting
+when the slave is free, the write is served first, even if the read
+arrived earlier, so a read of the same address returns the new value. A
 register access responds within 4 axi_clk cycles of its acceptance and a
 table access within 12. The master may hold BREADY or RREADY low for as
 long as it likes.
@@ -457,10 +471,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock domain. The core's synchronizer takes both
-resets. In test_mode the synchronizers are bypassed. Each reset must stay
-low for at least 4 cycles of s_axi_aclk (67.8 ns at the nominal clocks):
-two for the synchronizer and two for the table access handshake that it
-must clear.
+resets. In test_mode the synchronizers are bypassed, except the two stages
+of the table reset (see the specification, Clocks and resets), which scan
+reaches. Each reset must stay low for at least 4 cycles of s_axi_aclk
+(67.8 ns at the nominal clocks): two for the synchronizer and two for the
+table access handshake that it must clear.
 
 .. list-table::
    :header-rows: 1

@@ -347,18 +347,36 @@ Resets
      - core_rst_n or s_axi_aresetn low
      - two core_clk edges after both are high
      - stream control, line buffer pointers, pipeline, modulator, the
-       table port, the idle status
+       idle status
+   * - table reset
+     - the core reset
+     - at core_clk edges, two edges after the core reset in each direction
+     - the table port's request and each lane's valid bits
    * - core register reset
      - s_axi_aresetn low
      - two core_clk edges after it is high
-     - counters and the sticky framing error
+     - the events of stream control, counters and the sticky framing error
    * - AXI reset
      - s_axi_aresetn low
      - two axi_clk edges after it is high
-     - the AXI slave, registers, templates
+     - the AXI slave's handshake and response, registers, templates
 
-The core's status (IDLE, HALTED), which the core reset clears
-asynchronously, reaches the AXI domain through a two-stage synchronizer.
+The table reset is the core reset taken through two more stages, so it is
+asserted and released at core_clk edges (test_mode does not bypass these
+stages), and every register whose output reaches an input of a curve bank
+or an exposure table, or the table port's capture of read data, through
+logic alone takes the table reset or no reset at all. A reset therefore
+moves those inputs only at a clock edge, and the tables that it keeps
+cannot be spoiled. The events of a transferred pair are formed in
+registers of the core register reset, with their own copies of the
+transfer and first-line flags, so a core reset after the transfer keeps
+them. The core reset clears IDLE and sets HALTED asynchronously, and each
+reaches the AXI domain through a two-stage synchronizer. The table port
+decides a table access's response from the core's IDLE taken at the edge
+that takes the read data, without the synchronizer. The AXI slave holds an
+accepted access (address, data and strobes) without a reset, so an AXI
+reset after the acceptance leaves the table port's copy of a write whole.
+
 The minimum length of each reset, 4 axi_clk cycles, covers the two
 synchronizer stages and the two-cycle table access handshake.
 
