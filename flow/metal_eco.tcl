@@ -234,9 +234,28 @@ proc reach_kind {iterm} {
     expr {$to_count ? "count" : ($to_flag ? "flag" : "none")}
 }
 
+# A buffer on the event passes its loads on: they are sorted as loads of the event.
+proc loads_through_buffers {net} {
+    set found {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        set function ""
+        if {![is_register $inst] && [llength $outputs] == 1} {
+            set function [get_property [lindex [get_lib_pins [[$inst getMaster] getName]/[[[lindex $outputs 0] getMTerm] getName]] 0] function]
+        }
+        if {$function eq [[$load getMTerm] getName] && [[lindex $outputs 0] getNet] ne "NULL"} {
+            lappend found {*}[loads_through_buffers [[lindex $outputs 0] getNet]]
+        } else {
+            lappend found $load
+        }
+    }
+    return $found
+}
+
 set event_loads {}
 set common_loads {}
-foreach load [loads_of $event_net] {
+foreach load [loads_through_buffers $event_net] {
     switch [reach_kind $load] {
         count { lappend event_loads $load }
         both { lappend common_loads $load }
@@ -444,15 +463,35 @@ foreach {layer share} $route_adjustments {
 }
 global_route -start_incremental
 
-# list the free spare gates by master
+# List the free spare gates by master. A spare that revision B's ECO took has an input off its tie net
+# or a load on its output, and stays as it is.
 set spares {}
+set spares_in_use {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match *_tie $name] || [is_register $inst]} {
         continue
     }
-    dict lappend spares [[$inst getMaster] getName] $inst
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isInputSignal] && ([catch {driver_of $net} driver] || ![string match *_tie [[$driver getInst] getName]])} {
+            set free 0
+        }
+        if {[$iterm isOutputSignal] && [llength [loads_of $net]]} {
+            set free 0
+        }
+    }
+    if {$free} {
+        dict lappend spares [[$inst getMaster] getName] $inst
+    } else {
+        lappend spares_in_use $name
+    }
 }
+puts "spares: [llength $spares_in_use] in use already: $spares_in_use"
 
 # Write the spare inventory with each gate's distance to the counter's and the read path's taps.
 set counter_point [mean_point [lmap iterm [concat $event_loads $enable_loads [list [driver_of $carry_net]]] {
