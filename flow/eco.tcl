@@ -221,12 +221,18 @@ proc mean {points} {
 }
 settle_targets 30
 
-# list the free spare cells by master
+# List the free spare cells by master, from the groups that the settings give the functional ECO. The
+# group beside the counters is left to a later metal-only change.
 set spares {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_* $name] && ![string match *_tie $name]} {
-        dict lappend spares [[$inst getMaster] getName] $inst
+    if {![string match spare_* $name] || [string match *_tie $name]} {
+        continue
+    }
+    foreach group $eco_spare_groups {
+        if {[string match spare_${group}_* $name]} {
+            dict lappend spares [[$inst getMaster] getName] $inst
+        }
     }
 }
 

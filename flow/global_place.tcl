@@ -57,11 +57,14 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 source flow/spare_cells.tcl
 
-# add spare cells beside the modulator and the register file
+# add spare cells beside the modulator, the register file and the settings' other instances
 set modulator [centre_of u_modulator]
 set registers [centre_of u_registers]
 add_spares modulator $modulator
 add_spares registers $registers
+foreach {group instance} $spare_extra_groups {
+    add_spares $group [centre_of $instance]
+}
 
 # Hold placement density below average around the modulator, which takes the functional change of
 # the second revision. The box spans the middle 80% of its cells in each direction, so that a few

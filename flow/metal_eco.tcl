@@ -403,7 +403,15 @@ for {set pattern 0} {$pattern < $pattern_count} {incr pattern} {
 }
 set select_nets {}
 set address_nets {}
-foreach net [cone_nets [[$capture_5 findITerm D] getNet]] {
+set cone_list {}
+foreach capture [list $capture_5 $capture_2 $capture_9] {
+    foreach net [cone_nets [[$capture findITerm D] getNet]] {
+        if {$net ni $cone_list} {
+            lappend cone_list $net
+        }
+    }
+}
+foreach net $cone_list {
     if {[$net isSpecial] || [catch {driver_of $net} driver] || [is_register [$driver getInst]]} {
         continue
     }
@@ -422,31 +430,40 @@ foreach net [cone_nets [[$capture_5 findITerm D] getNet]] {
         lappend select_nets $net
     }
 }
-# A qualifier that reads 0 on such a read serves too, through a mux on a spare.
+# A qualifier that reads 0 on such a read serves too, through a mux on a spare. Of the pairs found, the
+# one whose drivers lie nearest bit 9's capture register for their drive strength is taken, since their
+# wires run to the spares beside it.
+proc drive_distance {net point} {
+    set inst [[driver_of $net] getInst]
+    set strength 1
+    regexp {_(\d+)$} [[$inst getMaster] getName] -> strength
+    expr {double([distance [centre $inst] $point]) / $strength}
+}
 set select_net NULL
-set low_qualifier NULL
+set qualifier_low 0
+set best_cost Inf
+set capture_point [centre $capture_9]
 foreach net $select_nets {
     set select_vector [lindex [net_vector $net 0] 0]
     foreach candidate $address_nets {
         lassign $candidate qualifier vector
         if {($vector & $select_vector) == $read_target} {
+            set low 0
+        } elseif {($all_patterns & ~$vector & $select_vector) == $read_target} {
+            set low 1
+        } else {
+            continue
+        }
+        set cost [expr {max([drive_distance $net $capture_point], [drive_distance $qualifier $capture_point])}]
+        puts [format "config: select %s with %s qualifier %s, %.0f um for drive 1" [$net getName] \
+            [expr {$low ? "low" : "high"}] [$qualifier getName] [microns $cost]]
+        if {$cost < $best_cost} {
+            set best_cost $cost
             set select_net $net
             set qualifier_net $qualifier
-            break
-        }
-        if {$low_qualifier eq "NULL" && ($all_patterns & ~$vector & $select_vector) == $read_target} {
-            set low_qualifier [list $net $qualifier]
+            set qualifier_low $low
         }
     }
-    if {$select_net ne "NULL"} {
-        break
-    }
-}
-if {$select_net eq "NULL" && $low_qualifier ne "NULL"} {
-    lassign $low_qualifier select_net qualifier_net
-    set qualifier_low 1
-} else {
-    set qualifier_low 0
 }
 if {$select_net eq "NULL"} {
     error "no CONFIG select and qualifier found among [llength $address_nets] address nets of read-data bit 5\

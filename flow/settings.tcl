@@ -86,6 +86,12 @@ set spare_gates {
 }
 set spare_flops {sg13g2_sdfrbpq_1 4}
 set spare_tie sg13g2_tielo
+# A third group goes beside the counters. Revision C's metal-only change taps the error counter and the
+# AXI read data there, over 500 um from the other two groups, and a drive-1 tap does not carry that far
+# within the 1.0 ns transition limit.
+set spare_extra_groups {counters u_counters}
+# spare groups that a functional ECO may take from
+set eco_spare_groups {modulator registers}
 set spare_spread_cells {}
 set spare_spread_spacing 300.0
 set template_columns 0
