@@ -382,7 +382,8 @@ layout-picture: $(FLOW)/12_final.odb
 # Rebuild revisions A, B and C, the 140 MHz grade, the compact derivative and the low-power derivative from
 # the sources, run each whole sign-off and then the project's own checks. The experiments under exp/ stay.
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-tree-check clock-tree-check-bad clock-tree-extraction-stale \
-    scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad feed-points-check feed-points-check-bad
+    scan-shift scan-shift-bad reset-check reset-check-bad gds-check gds-check-bad feed-points-check feed-points-check-bad \
+    table-inputs-check table-inputs-check-bad
 ECO_CHECKS = eco-unchanged eco-unchanged-bad eco-equivalence eco-equivalence-bad $(ECO_VIEW_CHECKS:%=eco-%)
 METAL_CHECKS = metal-unchanged metal-unchanged-bad metal-equivalence-bad metal-equivalence-bad-read metal-bench-bad \
     $(METAL_VIEW_CHECKS:%=metal-%)
@@ -501,12 +502,14 @@ CI_LANE_bench = 4 bench
 CI_LANE_eco_bench = 4 eco-bench
 CI_LANE_metal_bench = 4 metal-bench
 CI_LANE_layout = 2 place equivalence early check-floorplan check-floorplan-bad feed-points-check feed-points-check-bad \
+    table-inputs-synth table-inputs-synth-bad \
     clock-tree-extraction-stale eco-equivalence eco-equivalence-bad eco-feed-points-check metal-equivalence \
     metal-equivalence-bad-read metal-feed-points-check
 CI_LANE_grade = 1 grade-place grade-equivalence grade-early grade-check-floorplan grade-check-floorplan-bad \
     compact-place compact-equivalence compact-early compact-check-floorplan compact-check-floorplan-bad \
     compact-utilization-bad lp-place lp-equivalence lp-early lp-check-floorplan lp-check-floorplan-bad \
-    lp-utilization-bad lp-lockstep-short lp-lockstep-bad phase-power-check-bad lp-clone-check lp-clone-check-bad
+    lp-utilization-bad lp-lockstep-short lp-lockstep-bad phase-power-check-bad lp-clone-check lp-clone-check-bad \
+    lp-table-inputs-synth lp-table-inputs-synth-bad
 CI_STEPS = $(foreach lane,$(CI_LANES),$(wordlist 2,100,$(CI_LANE_$(lane))))
 CI_LOGS = $(BUILD)/ci
 ci:
@@ -604,7 +607,7 @@ eco-unchanged-bad: $(ECO_FLOW)/12_final.odb
 
 # the own checks of the final layout, on revision B
 ECO_VIEW_CHECKS = clock-tree-check clock-tree-check-bad scan-shift scan-shift-bad reset-check reset-check-bad \
-    gds-check gds-check-bad feed-points-check feed-points-check-bad
+    gds-check gds-check-bad feed-points-check feed-points-check-bad table-inputs-check table-inputs-check-bad
 $(ECO_VIEW_CHECKS:%=eco-%) eco-feed-points: eco-%: $(ECO_FLOW)/milksnake.gds
 	@$(REVISION_B_VIEWS) $*
 .PHONY: eco-unchanged eco-unchanged-bad $(ECO_VIEW_CHECKS:%=eco-%) eco-feed-points
@@ -926,7 +929,8 @@ LP_CHECKS = $(OWN_CHECKS) utilization-bad lockstep lockstep-bad phase-power phas
     sram-reads-bad final-equivalence clone-check clone-check-bad
 LP_TARGETS = synth floorplan global-place place cts global-route guides antennas route final gds equivalence early \
     picture layout-picture floorplan-record handoff-views feed-points spare-report utilization-bad $(OWN_CHECKS) \
-    final-equivalence clone-check clone-check-bad gate-branches gate-branches-bad
+    final-equivalence clone-check clone-check-bad gate-branches gate-branches-bad table-inputs-synth \
+    table-inputs-synth-bad
 .PHONY: $(LP_TARGETS:%=lp-%) lp-sources lp-design lp-signoff
 
 $(LP_TARGETS:%=lp-%): lp-%: lp-design

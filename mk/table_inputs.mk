@@ -7,7 +7,7 @@ TABLE_INPUTS_SOURCE = $(if $(filter $(FINAL_NETLIST),$(TABLE_INPUTS_NETLIST)),$(
     $(TABLE_INPUTS_NETLIST))
 TABLE_INPUTS_LOG ?= $(CHECKS)/table_inputs.log
 TABLE_INPUTS_CASE = $(BAD_CASE)/table_inputs
-.PHONY: table-inputs-check table-inputs-synth table-inputs-check-bad
+.PHONY: table-inputs-check table-inputs-synth table-inputs-check-bad table-inputs-synth-bad
 
 # Every input of the curve banks and exposure tables, and the data pins of the AXI registers that take
 # their read data, must come from registers that change only at clock edges. A core register on the
@@ -38,3 +38,7 @@ table-inputs-check-bad: $(TABLE_INPUTS_SOURCE)
 	    echo "table-inputs-check-bad: the check failed for another reason"; exit 1; }
 	@grep -E "^table inputs: .* failures$$|^[0-9]+ passed, [0-9]+ failed$$" $(TABLE_INPUTS_CASE)/run.log
 	@echo "table-inputs-check-bad: the check failed on the planted reset as it must"
+
+# the bad case on the synthesized netlist, for continuous integration
+table-inputs-synth-bad: $(NETLIST)
+	@$(MAKE) --no-print-directory table-inputs-check-bad TABLE_INPUTS_NETLIST=$(NETLIST)
