@@ -134,7 +134,10 @@ set leaf_fanout 8
 set tap_cluster_span {}
 set gate_fanout 6
 set gate_buffer sg13g2_buf_8
-set gate_drive_distance {}
+# A clock gate that drives a single buffer farther away than this, in um, gets a buffer beside it; empty:
+# none. Without it, template gates of revision A's layout from the mended RTL broke the 0.2 ns clock-path
+# slew at the slow corner (0.241 ns at 14 pins in the own clock-tree check).
+set gate_drive_distance 40.0
 # widest box of a gate and the registers that it drives directly, as width plus height in um; empty: no bound
 set gate_drive_span {}
 # clock gates to clone where their registers lie in parts (flow/gate_clones.tcl), the widest part as width
