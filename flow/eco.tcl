@@ -410,13 +410,22 @@ foreach entry $registers_added {
         error "no scan neighbour on the clock $clock_wanted and reset of $name"
     }
 
-    # clock, reset, scan enable and chain
-    attach [$flop findITerm CLK] [[$best findITerm CLK] getNet]
+    # Clock, reset, scan enable and chain. A register far from its neighbour joins the net above the
+    # neighbour's leaf buffer, whose stronger driver carries the long wire within the clock slew limit,
+    # since the tree's own cells stay as they are.
+    set clock_net [[$best findITerm CLK] getNet]
+    if {[distance [centre $best] $point] > [units $eco_leaf_reach]} {
+        set leaf_buffer [[driver_of $clock_net] getInst]
+        if {[$leaf_buffer findITerm A] ne "NULL" && [[$leaf_buffer findITerm A] getNet] ne "NULL"} {
+            set clock_net [[$leaf_buffer findITerm A] getNet]
+        }
+    }
+    attach [$flop findITerm CLK] $clock_net
     attach [$flop findITerm RESET_B] [[$best findITerm RESET_B] getNet]
     attach [$flop findITerm SCE] [[$best findITerm SCE] getNet]
     attach [$flop findITerm SCD] [[$best findITerm SCD] getNet]
     attach [$best findITerm SCD] [[$flop findITerm Q] getNet]
-    puts [format "register %s: leaf %s, chain %s ahead of %s, %.1f um away" $name \
+    puts [format "register %s: clock net %s, chain %s ahead of %s, %.1f um away" $name \
         [[[$flop findITerm CLK] getNet] getName] [chain_port $flop] [$best getName] \
         [microns [distance [centre $best] $point]]]
 }

@@ -92,6 +92,9 @@ set spare_tie sg13g2_tielo
 set spare_extra_groups {counters u_counters}
 # spare groups that a functional ECO may take from
 set eco_spare_groups {modulator registers}
+# distance in um from a new register to its scan neighbour beyond which it joins the clock above the
+# neighbour's leaf buffer
+set eco_leaf_reach 100.0
 set spare_spread_cells {}
 set spare_spread_spacing 300.0
 set template_columns 0

@@ -16,7 +16,7 @@ start = "build/flow/12_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["u_registers.clamp$_DFFE_PP0P_", "spare_modulator_sdfrbpq_1_0"]
-reason = "the clamp register of MODULATION_CONTROL bit 1 is the spare scan flop spare_modulator_sdfrbpq_1_0, renamed, that joins a leaf of the axi_clk tree and an axi_clk scan chain, so the tree gains that sink and loses the spare; every other cell of the tree, spares included, must stay as it was"
+reason = "the clamp register of MODULATION_CONTROL bit 1 is the spare scan flop spare_modulator_sdfrbpq_1_0, renamed, that joins the axi_clk tree above the leaf buffer of its scan neighbour, 312 um away, and an axi_clk scan chain, so the tree gains that sink and loses the spare; every other cell of the tree, spares included, must stay as it was"
 
 # ECO size: at most 300 cells added or moved, with the removed and resized ones recorded
 [[goal]]
