@@ -510,7 +510,9 @@ exposure tables and lane 0's curve banks, and east again to a tap in the
 middle of its registers: core_clk at (881.8, 602.6) um with 2,234 sinks,
 axi_clk at (1,571.0, 707.0) um with 219 sinks, 72 of them clock gates. The
 branches below the clock gates are built first, so the gates are driven
-early, and each gate drives one buffer. Trunk buffers ahead of the core
+early, and each gate drives one buffer, which stands beside the gate where
+the tree builder put it over 40 um away (since the layout of the mended
+RTL, as in the grade and the compact derivative). Trunk buffers ahead of the core
 tap bring the two trees' mean arrivals within 2 ps. On the routed layout
 sign-off reads 1.76 ns of core latency, 1.86 ns of AXI latency, 0.16 ns of
 skew and 53 ps of clock-pin slew (``runs/signoff_1.rst``).
@@ -702,7 +704,8 @@ ECO room
 Revision B changes the modulator loop of both lanes and adds one register
 bit. Revision A therefore keeps at least 2 ns of setup slack on the loop at
 the slow corner (2.01 ns after placement, ``runs/place_2.rst``), places 42
-spare cells beside the modulator and 42 beside the register file, keeps
+spare cells beside the modulator, 42 beside the register file and 42 beside
+the counters, keeps
 the placement density around the modulator below the average (24% against
 28%), and reserves MODULATION_CONTROL bit 1.
 
@@ -711,13 +714,19 @@ database. It compares the layout's logic with the netlist that synthesis
 makes of the patched RTL, by simulation of both on random patterns, and
 adds only the logic that differs: pixel 0's clamp is cut in at layout nets
 that already carry the unclamped function, and pixel 1's cone is copied.
-The clamp register is a spare scan flop beside the modulator, renamed, on
-a leaf of the axi_clk tree and in scan chain 4. Repair then buffers and
+The clamp register is a spare scan flop beside the modulator, renamed, in
+scan chain 4 and on the axi_clk tree. It joins the leaf of its scan
+neighbour, or, where that neighbour lies over 100 um away (312 um on the
+layout of the mended RTL), the net above the leaf buffer, whose stronger
+driver keeps the long wire within the clock slew limit. Repair then buffers and
 resizes only the cells of the modulator loop and the patch, the touched
 nets are routed again, and fill and the views follow. Macros, clock tree,
 power grid and pins stay as they are, and ``make eco-unchanged`` compares
-them with revision A. The patch gates did not use the spare gates, which
-global placement had spread over 500 um, too far for the loop's timing.
+them with revision A. The ECO takes spares from the modulator and
+register-file groups alone, and leaves the counters' group to a metal
+change. On the layout of the mended RTL it took four spare gates of the
+modulator group besides the clamp's flop; the rest of the patch is new
+cells.
 
 Revision C: metal-only ECO
 --------------------------
@@ -734,35 +743,43 @@ are, because neither change needs a register.
 Spare gates
 ~~~~~~~~~~~
 
-Revision A placed 42 spare cells in each of two groups, each gate with its
-own tie cell, and revision B took one flop. The inventory below was read
-from revision B's routed layout by the ECO stage
-(``reports/metal_spares.txt``). The count's taps lie around (920.6, 573.5)
-um and the read path's around (1,235.4, 585.3) um, and the distances are
-Manhattan, from cell centre to that point.
+Revision A places 42 spare cells in each of three groups, each gate with its
+own tie cell, and revision B took a flop and four gates of the modulator
+group. The inventory below was read from revision B's routed layout by the
+ECO stage (``reports/metal_spares.txt``, run mend-1). The count's taps lie
+around (979.7, 585.6) um and the read path's around (1,050.6, 610.5) um, and
+the distances are Manhattan, from cell centre to that point.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - gates
+     - free gates
      - place (um)
      - to the count's taps (um)
      - to the read path's taps (um)
    * - modulator
-     - 8 nand2, 8 nor2, 6 inv, 4 each of mux2, xor2, a21oi and o21ai
-     - x 803 to 888, y 13 to 96
-     - 550 to 654 (mux2 556 to 587)
-     - 877 to 981
+     - 6 nand2, 7 nor2, 6 inv, 3 o21ai, 4 each of mux2, xor2 and a21oi
+     - x 208 to 852, y 13 to 112
+     - 681 to 1,341
+     - 777 to 1,436
    * - register file
+     - 8 nand2, 8 nor2, 6 inv, 4 each of mux2, xor2, a21oi and o21ai
+     - x 1,535 to 1,622, y 406 to 766
+     - 633 to 803
+     - 538 to 757
+   * - counters
      - the same
-     - x 1,538 to 1,885, y 334 to 1,098
-     - 768 to 1,489
-     - 442 to 1,163 (a21oi 475 to 534)
+     - x 876 to 1,002, y 486 to 648
+     - 49 to 151
+     - 121 to 247
 
-All gates are of drive 1. No spare lies between a group and the logic, so
-every net that joins the two is a single wire of 450 to 750 um that a
-drive-1 cell drives alone. At the slow corner, with an input slew of
+The counters' group was added with the layout of the mended RTL. Before it,
+the taps of both changes lay 450 to 800 um from the nearest spares, and a
+drive-1 tap (a nand3_1 read-data net, a nor2_1 qualifier) did not carry
+that far within the 1.0 ns transition limit.
+
+All gates are of drive 1. At the slow corner, with an input slew of
 0.33 ns, the limit of 1.0 ns of transition is reached at these loads:
 
 .. list-table::
@@ -781,12 +798,9 @@ drive-1 cell drives alone. At the slow corner, with an input slew of
 
 With the platform's wire values (Metal4 0.166 fF/um, Metal5 0.086 fF/um), a
 600 um run that is mostly north-south on Metal4 carries 80 to 100 fF with
-its vias and pins. Every net that leaves a spare group for the logic is
-therefore driven by an inv_1 or a mux2_1, and a tap that the logic drives
-toward the spares is taken at a register output, an inverter, a delay cell
-or, for the carry, a nand2_1, whose 63 fF on the routed layout is within
-its 109 fF. A mux2 with its select on the decision serves as an AND or an
-OR: with A1 on its own tie net, it passes A0 unless the select is high.
+its vias and pins. The counters' group keeps most nets of the patch under
+200 um. A mux2 with its select on the decision serves as an AND or an OR:
+with A1 on its own tie net, it passes A0 unless the select is high.
 
 Taps and patch
 ~~~~~~~~~~~~~~
@@ -798,17 +812,24 @@ and stops if a tap is not what it expects:
 - the carry: among the inputs of the gates on count bit 15, the net that is
   low exactly when bits 0 to 14 are all set, checked on 80 counts by the
   Liberty functions of its cone;
-- the event's loads: each load of the event register's output is sorted by
-  the registers that it reaches. Those that reach only count bits move to
-  the gated event. One gate serves the count and FRAMING_ERROR: its output
-  must read 1 while the event is low, so its gated form is that output ORed
-  with the full count. Its count loads take that form, the inverter among
-  them from the tap after it (the count enable), and FRAMING_ERROR keeps
-  the raw event;
-- the CONFIG select: the net, after its last buffer, that reaches only the
-  capture registers of read-data bits 2 and 5 (CONFIG's set bits), on an
-  AND input of an a21oi in bit 5, together with the AND's other input, which
-  qualifies it with the register read;
+- the event's loads: each load of the event register's output, through
+  any buffer, is sorted by the registers that it reaches. Those that reach
+  only count bits move to the gated event, and FRAMING_ERROR keeps the raw
+  event. Where one gate serves both the count and FRAMING_ERROR, its
+  output must read 1 while the event is low, so its gated form is that
+  output ORed with the full count, and its count loads take that form, the
+  inverter among them from the tap after it (the count enable). On the
+  layout of the mended RTL no gate serves both;
+- the CONFIG select and its qualifier, by function: each net in the cones
+  of read-data bits 2, 5 and 9 that depends on the AXI slave's word
+  address, access kind and state alone is evaluated over every value of
+  them at once, one bit a pattern. The select reads 1 exactly at CONFIG's
+  word address, and the select ANDed with the qualifier reads 1 exactly on
+  a register read of CONFIG in the accept state. Of the pairs found, the
+  one whose drivers lie nearest bit 9's capture register for their drive
+  strength is taken (here a buf_2 qualifier 297 um away, over a nor2_1 at
+  1,065 um). A qualifier that reads 0 on that read passes the select
+  through a spare mux first;
 - the read-data bit 9 path: the data input of its capture register.
 
 .. list-table::
@@ -819,40 +840,33 @@ and stops if a tap is not what it expects:
      - function
      - loads
    * - eco_count_top_low
-     - inv_1 (modulator)
+     - inv_1 (counters)
      - not count[15]
      - the full gate
    * - eco_count_full
-     - nor2_1 (modulator)
+     - nor2_1 (counters)
      - count[15] and the carry of bits 0 to 14
-     - both muxes' selects
+     - the mux's select
    * - eco_count_event
-     - mux2_1 (modulator)
+     - mux2_1 (counters)
      - the event, 0 when full
-     - the 5 event loads of the count bits
-   * - eco_count_enable
-     - mux2_1 (modulator)
-     - the count enable, 0 when full
-     - the 7 loads of the count enable
-   * - eco_count_hold
-     - inv_1 (modulator)
-     - the inverse of eco_count_enable
-     - the 2 other count loads of the gate that the flag shares
+     - the 6 event loads of the count bits
    * - eco_revision_low
-     - a21oi_1 (register file)
+     - a21oi_1 (counters)
      - not (read data bit 9, or the qualified CONFIG select)
      - the inverter below
    * - eco_revision_read
-     - inv_1 (register file)
+     - inv_1 (counters)
      - read data bit 9 with REVISION
      - the capture register of bit 9
 
 No cell is added. Every function of the patch maps onto a spare master
-(an inverter, a NOR, two muxes and an AOI), a mux with its A1 input on its
+(two inverters, a NOR, a mux and an AOI), a mux with its A1 input on its
 own tie net gives the AND with a constant, and neither change needs a
-register, so the base layers can stay as they are. Seven spare gates are
-taken, five from the modulator group and two from the register-file
-group, each the free spare of its master nearest the taps.
+register, so the base layers can stay as they are. Five spare gates are
+taken, all from the counters' group, each the free spare of its master
+nearest the taps; a spare counts as free only if each input is on its own
+tie net and its output drives nothing.
 Their inputs are freed from the tie nets, whose tie cells stay, and the
 muxes' A1 inputs stay on theirs. Only the touched nets are routed again,
 by an incremental global route and the router, with every net that spans
@@ -1081,7 +1095,8 @@ buffer beside each gate that drives one buffer far away, and the tree nets
 that the global route's estimate reads over 0.15 ns are split
 (``flow/clock_split.tcl``), which keeps every tree pin under 0.2 ns.
 
-The modulator and register-file groups of 42 spares stay, and 24 more,
+The modulator and register-file groups of 42 spares stay, with the
+counters' group of 42 that revision A gained with the mended RTL, and 24 more,
 one sg13g2_inv_1, mux2_1 and buf_2 at each of eight points about 300 um
 apart, run east along the modulator strip, north beside the exposure
 tables and along the middle band to the register file
