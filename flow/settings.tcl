@@ -25,10 +25,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.6
-# The core keeps its size of the first release, 4,505 sites by 358 rows (2,162.4 x 1,353.24 um, a die of
-# 3,003,028 um2). Sized from 53% of the mended RTL's cells, it grew by two sites and the die to
-# 3,004,302 um2, over the limit of 3,004,000 um2.
-set core_sites 4505
+# The core is 4,506 sites by 358 rows (2,162.88 x 1,353.24 um, a die of 3,003,641 um2), the widest that
+# the die limit of 3,004,000 um2 allows at this height. Sized from 53% of the mended RTL's cells, it was
+# two sites wider and the die 3,004,302 um2.
+set core_sites 4506
 set core_rows 358
 set core_margin 10.0
 set site CoreSite
