@@ -451,6 +451,11 @@ Floorplan sizes
    * - die
      - 2,182.56 x 1,375.92 um (3,003,028 um2)
      - about 10 um of margin on each side, on the row grid
+   * - core and die from the mended RTL
+     - 4,506 sites by 358 rows, 2,162.88 x 1,353.24 um; die 2,183.04 x
+       1,375.92 um (3,003,641 um2); 53.0% of 406,478 um2 of cells
+     - the widest core that the die limit of 3,004,000 um2 allows at 358
+       rows; sized at 53% the core was two sites wider and the die over it
 
 The macros keep 10 um halos and at least 40 um between each other. The two
 rows of line buffers leave a 90 um channel for their address, write and
@@ -702,8 +707,9 @@ ECO room
 --------
 
 Revision B changes the modulator loop of both lanes and adds one register
-bit. Revision A therefore keeps at least 2 ns of setup slack on the loop at
-the slow corner (2.01 ns after placement, ``runs/place_2.rst``), places 42
+bit. Revision A therefore aims to keep 2 ns of setup slack on the loop at
+the slow corner (2.01 ns after placement, ``runs/place_2.rst``; 1.79 ns on
+the routed layout of the mended RTL, where the ECO still closed), places 42
 spare cells beside the modulator, 42 beside the register file and 42 beside
 the counters, keeps
 the placement density around the modulator below the average (24% against
