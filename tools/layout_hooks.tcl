@@ -6,9 +6,13 @@ proc hook_tree_options {} {
 }
 
 # Repair hold on the extracted routes, with the router and the extraction run again after each round.
-proc hook_repair_routes {hold_margin} {
+proc hook_repair_routes {hold_margin {slew_margin {}}} {
+    set design_args {}
+    if {$slew_margin ne ""} {
+        set design_args [list -design_args [list -slew_margin $slew_margin]]
+    }
     repair_routed_timing -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$design_args
 }
 
 # Count the router's violations and the faults of the wiring.
