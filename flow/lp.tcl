@@ -58,3 +58,9 @@ set sram_clock_lag sg13g2_buf_2
 # the register file's trees came out at 0.202 ns at the slow corner; at 0.13 ns the splits added 0.15 ns of
 # skew.
 set clock_net_slew 0.14
+
+# detailed routing
+# Sign-off reads the slow corner's wires with 12% more capacitance than the nominal extraction that the
+# repair on the routes sees, and on the layout of the mended RTL it read 1.056 ns of slew on a buf_1 that
+# drives 670 um across the north register channel (limit 1.0 ns), where the repair saw no violation.
+set routed_slew_margin 12

@@ -16,7 +16,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 set_propagated_clock [all_clocks]
 extract_for_timing $reports/route.spef
 read_constraints_with_tree
-hook repair_routes $routed_hold_margin
+hook repair_routes $routed_hold_margin $routed_slew_margin
 
 # check the routes
 check_antennas -report_file $reports/antennas_route.rpt

@@ -182,6 +182,8 @@ set antenna_margin 30
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set routed_hold_margin 0.1
+# slew margin in percent for the repair on the extracted routes; empty: the limit itself
+set routed_slew_margin {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # metal-only eco
