@@ -453,7 +453,7 @@ Floorplan sizes
      - about 10 um of margin on each side, on the row grid
    * - core and die from the mended RTL
      - 4,506 sites by 358 rows, 2,162.88 x 1,353.24 um; die 2,183.04 x
-       1,375.92 um (3,003,641 um2); 53.0% of 406,478 um2 of cells
+       1,375.92 um (3,003,688 um2); 53.0% of 406,478 um2 of cells
      - the widest core that the die limit of 3,004,000 um2 allows at 358
        rows; sized at 53% the core was two sites wider and the die over it
 

@@ -213,3 +213,26 @@ proc report_path_classes {file} {
     }
     close $out
 }
+
+# The nets of the buffer tree below an input port, through buffers and inverters.
+proc buffer_tree_nets {port} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}

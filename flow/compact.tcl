@@ -51,3 +51,7 @@ set clock_net_slew 0.15
 # Route every net afresh once the splits and the hold repair stand, so that the guides that detailed routing
 # follows come from one whole route and its overflow is counted.
 set route_afresh 1
+
+# detailed placement and repair
+# The scan_en tree met its fanout limit at placement without being held, and the layout stays as it was.
+set hold_scan_tree 0

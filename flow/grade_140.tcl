@@ -37,3 +37,7 @@ set advance_skew_budget 0.50
 set advance_drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set advance_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set advance_slew 0.16
+
+# detailed placement and repair
+# The scan_en tree met its fanout limit at placement without being held, and the layout stays as it was.
+set hold_scan_tree 0

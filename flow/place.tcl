@@ -12,9 +12,18 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $max_displacement
 
-# repair setup
+# Repair setup. Where the settings ask, the scan_en tree that repair_design just built is held, because
+# setup repair rebuffers it past its fanout limit.
 estimate_parasitics -placement
+set held_scan_nets {}
+if {$hold_scan_tree} {
+    set held_scan_nets [get_nets [buffer_tree_nets scan_en]]
+    set_dont_touch $held_scan_nets
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $held_scan_nets]} {
+    unset_dont_touch $held_scan_nets
+}
 detailed_placement -max_displacement $max_displacement
 
 # Where the settings ask, repair fanout again: the setup repair's new buffers on the scan_en tree can drive

@@ -25,7 +25,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.6
-# The core is 4,506 sites by 358 rows (2,162.88 x 1,353.24 um, a die of 3,003,641 um2), the widest that
+# The core is 4,506 sites by 358 rows (2,162.88 x 1,353.24 um, a die of 3,003,688 um2), the widest that
 # the die limit of 3,004,000 um2 allows at this height. Sized from 53% of the mended RTL's cells, it was
 # two sites wider and the die 3,004,302 um2.
 set core_sites 4506
@@ -122,6 +122,10 @@ set setup_margin 0.0
 set max_displacement 100
 # repair slew, load and fanout again after the setup repair
 set fanout_after_setup 0
+# Hold the scan_en tree in the placement's setup repair. On revision A's layout from the mended RTL the
+# repair rebuffered it to a buffer of 12 loads, which the floorplan check fails (limit 8), and repairing
+# the fanout again after it moved an exposure table's capture registers to 76 fF of read-data load.
+set hold_scan_tree 1
 
 # clock tree
 # Hold is repaired at the slow and the fast corner. The kit has the fast SRAM views at -55 C only.
