@@ -69,11 +69,24 @@ proc split_clock_net {net} {
     return 1
 }
 
+# A trunk net whose loads are all tree buffers below the trunk: the net of a trunk's tap.
+proc trunk_tap_net {net} {
+    foreach load [clock_loads $net] {
+        if {[string match trunk_* [[$load getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # The tree nets below the trunks with a load slower than the limit, on the parasitics already estimated.
+# Where the settings ask, a trunk's tap net is split too.
 proc slow_clock_nets {limit} {
+    global split_trunk_taps
     set slow {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[string match trunk_* [$net getName]] || [llength [$net getBTerms]]} {
+        if {[llength [$net getBTerms]] || ([string match trunk_* [$net getName]]
+            && !($split_trunk_taps && [trunk_tap_net $net]))} {
             continue
         }
         if {[$net getSigType] ne "CLOCK" && ![string match *_split* [$net getName]]} {

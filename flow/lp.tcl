@@ -58,6 +58,9 @@ set sram_clock_lag sg13g2_buf_2
 # the register file's trees came out at 0.202 ns at the slow corner; at 0.13 ns the splits added 0.15 ns of
 # skew.
 set clock_net_slew 0.14
+# The core trunk's tap net drives the first six buffers of its tree across the die, and on the layout of
+# the mended RTL it reached 0.208 ns at four of them at the slow corner, so it is split as well.
+set split_trunk_taps 1
 
 # detailed routing
 # Sign-off reads the slow corner's wires with 12% more capacitance than the nominal extraction that the

@@ -179,6 +179,8 @@ set route_afresh_iterations {}
 # transition in the routes' estimate above which a tree net below the trunks is split, in ns; empty leaves
 # the trees as the builder made them
 set clock_net_slew {}
+# split a trunk's tap net as well, which drives the first buffers of its tree
+set split_trunk_taps 0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
