@@ -98,9 +98,10 @@ What differs for the chip:
   input keeps 3.8 ns, the pulse output 3.0 ns and AXI 8.5 ns each way. The
   100 ps allowed between the two clock pins is the same.
 - SRAM clock advance. Each 512-word SRAM takes its clock from a branch of
-  its own off the core trunk, 0.35 to 0.46 ns ahead of its place on the
-  register tree (line and tag buffers) and 0.20 to 0.26 ns ahead (curve
-  banks), inside the 3.0 ns insertion and the 0.6 ns skew of the core tree.
+  its own off the core trunk, up to 0.50 ns ahead of the latest register in
+  the flow's estimate (0.520 ns of skew over registers and SRAM clock pins
+  at the slow corner in make grade-clock-tree-check, mend-1), inside the
+  3.0 ns insertion and the 0.6 ns skew of the core tree.
   The timing models hold this inside the block, and nothing changes at the
   clock pin.
 - Timing models. The same three corners are written in the same way, with
@@ -134,9 +135,9 @@ What differs for the chip:
 - Grid straps and feed points. The TopMetal1 straps keep their width,
   pitch and rule over the smaller core: 19 of VDD and 20 of VSS. Its feed
   points are its own (``signoff/feed/milksnake_compact.toml``).
-- Power and IR drop. Sign-off measured 24.37 mW in the workload run, against
-  revision A's 24.09 mW, and the static drop in the table under Pins and
-  power (signoff-16, ``runs/compact.rst``).
+- Power and IR drop. Sign-off measured 24.32 mW in the workload run, against
+  revision A's 24.00 mW, and the static drop in the table under Pins and
+  power (signoff-27 and signoff-24, ``runs/mend_1.rst``).
 
 Low-power derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -153,12 +154,12 @@ change.
 
 What differs for the chip:
 
-- Power. Sign-off's power check gives 11.87 mW per engine over the
-  workload run at 8.474 ns, against the compact derivative's 24.37 mW, so
-  47.5 mW for four engines against 97.5 mW (signoff-20; release 1.5's
-  layout gave 14.45 mW). The run is 56% table loading while the engine is
-  idle; the phase measurement gives each part alone (lp-4 and power-1,
-  ``runs/lp_2.rst``):
+- Power. Sign-off's power check gives 12.35 mW per engine over the
+  workload run at 8.474 ns on the layout of the mended RTL, against the
+  compact derivative's 24.32 mW, so 49.4 mW for four engines against
+  97.3 mW (signoff-28 and signoff-27; layout revision 2 gave 11.87 mW). The
+  run is 56% table loading while the engine is idle; the phase measurement
+  gives each part alone (lp-5 and power-2, ``runs/mend_1.rst``):
 
   .. list-table::
      :header-rows: 1
@@ -168,23 +169,23 @@ What differs for the chip:
        - four engines
        - compact derivative, one engine
      * - idle, core_clk running
-       - 3.91 mW
-       - 15.7 mW
-       - 18.41 mW
+       - 4.31 mW
+       - 17.2 mW
+       - 18.35 mW
      * - streaming
-       - 24.67 mW
-       - 98.7 mW
-       - 45.81 mW
+       - 25.27 mW
+       - 101.1 mW
+       - 45.77 mW
      * - whole workload run (sign-off)
-       - 11.87 mW
-       - 47.5 mW
-       - 24.37 mW
+       - 12.35 mW
+       - 49.4 mW
+       - 24.32 mW
 
   Size the chip's supply for streaming on every engine at once. The
   static IR drop at the whole-run power is in the table under Pins and
   power; it was not run at the streaming power.
-- Clock gates. 38 integrated clock gates (sg13g2_slgcp_1, with 86 clones
-  placed at their registers in layout revision 2) of the core
+- Clock gates. 38 integrated clock gates (sg13g2_slgcp_1, with 88 clones
+  placed at their registers on the layout of the mended RTL) of the core
   clock stop each pipeline stage's registers when no valid data is in the
   stage before it, the line buffer's while no pixel is accepted, and the
   counters' and table port's between their accesses, and a curve-bank or
@@ -194,8 +195,8 @@ What differs for the chip:
   cycles are revision A's, which a lockstep run of both RTLs on the same
   stimulus compares on every cycle (``make lp-lockstep``). The gates are
   inside the block, below the core_clk pin; the timing models and SDCs
-  carry them, and the core_clk arrival at the registers is 1.98 ns at the
-  slow corner (signoff-20) against the compact derivative's 1.63 ns, within
+  carry them, and the core_clk arrival at the registers is 2.06 ns at the
+  slow corner (signoff-28) against the compact derivative's 1.76 ns, within
   the same 3.0 ns insertion limit.
 - Scan. Each gate's test enable is scan_en, so every gate passes the
   clock in shift mode, and the eight chains are the compact derivative's.
@@ -273,19 +274,19 @@ precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
 
    * - configuration
      - fed along the whole TopMetal1 straps (release-4)
-     - fed at the TopVia2 crossings, placed worst (ir-1 to ir-4)
+     - fed at the TopVia2 crossings, placed worst (ir-1 to ir-4; the layouts of the mended RTL in their sign-offs)
    * - revisions A, B and C
-     - 0.099% (VDD), 0.087% (VSS)
-     - 0.099% (VDD), 0.087% (VSS)
+     - 0.099% (VDD), 0.087% (VSS), before the mend
+     - 0.086% (VDD), 0.066% (VSS) (signoff-24, -25, -26)
    * - 140 MHz grade
-     - 0.136% (VDD), 0.116% (VSS)
-     - 0.137% (VDD), 0.117% (VSS)
+     - 0.136% (VDD), 0.116% (VSS), before the mend
+     - 0.143% (VDD), 0.123% (VSS) (signoff-23)
    * - compact derivative
      - not run
-     - 0.109% (VDD), 0.078% (VSS) (signoff-16)
+     - 0.137% (VDD), 0.074% (VSS) (signoff-27)
    * - low-power derivative
      - not run
-     - 0.050% (VDD), 0.050% (VSS) (signoff-20)
+     - 0.074% (VDD), 0.085% (VSS) (signoff-28)
 
 TopMetal1 adds almost nothing, since the worst drop lies in the rails and
 via stacks under the clock tree's leaf buffers.

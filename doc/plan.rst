@@ -1414,6 +1414,14 @@ cells, which the clock targets rest on. For the registers they miss it by
 4.5% on every layout of the derivative, so once the clock network falls the
 check without the macros no longer holds within 2% (``runs/open_points.rst``).
 
+Revision 2's layout met these targets apart from the clock network's two.
+The layout from the mended RTL (mend-1, ``runs/mend_1.rst``) keeps the same
+settings with two more, the slew margin on the routes and the split of the
+core trunk's tap net. It meets streaming (25.27 mW), the whole run
+(12.35 mW), slew (0.172 ns) and skew (0.524 ns), and misses idle
+(4.31 mW), the clock network while streaming (5.81 mW) and the global route
+afresh (4 edges).
+
 Crossing of the exposure tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -396,15 +396,37 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - 0
      - 540,980, 542,244, 542,244, 545,697, 544,367 and 538,938
 
+   * - `mend-1 <mend_1.rst>`_
+     - all six configurations laid out again from the RTL with the reset mend (revisions B and C as ECOs
+       on the new bases), with the flow changes that the own checks and sign-off asked for
+     - 1.086, 0.448, 0.448, 0.042, 0.990 and 0.813 (flow)
+     - 0
+     - 0.100 to 0.101 (flow, fast)
+     - 0, incremental, incremental, 0, 6 edges and 4 edges
+     - 0
+     - not recorded
+   * - `signoff-22 to signoff-28, power-2, lp-5 <mend_1.rst>`_
+     - whole sign-offs of mend-1's layouts with ``--record``: signoff-23 grade, -24 revision A, -25
+       revision B, -26 revision C, -27 compact, -28 low-power, all SIGNOFF PASS (signoff-22, an earlier
+       layout of revision A, superseded); phase measurements of both derivatives
+     - 0.033, 1.109, 0.243, 0.243, 0.896 and 0.701
+     - 0
+     - 0.055, 0.082, 0.082, 0.082, 0.046 and 0.055
+     - as mend-1
+     - 0
+     - not recorded
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
-routed layout of closure-1, which is revision A of signoff-4 and signoff-6. Revision B differs from it
-in about 200 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows the
-140 MHz grade of signoff-140 (in ``grade_140.rst``). ``milksnake_metal_layout.png`` shows revision C of
-metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5 east-west
-(in ``revision_c.rst``). ``milksnake_compact_layout.png`` (in ``compact.rst``) shows the compact
-derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksnake_compact_congestion.png`` (in
-``compact_place_2.rst``) its placement and global route. ``milksnake_lp_1_5_layout.png`` (in ``lp.rst``) shows
-the low-power derivative of signoff-18, and ``milksnake_lp_layout.png`` and ``lp_2_branches.png`` (in
-``lp_2.rst``) its layout revision 2 of signoff-20 and the clock nets below its gates; ``lp_tree_1.png`` the
-latter for release 1.5's layout. The open and weak points of the released configurations are listed in
-``open_points.rst``.
+routed layout of closure-1, which is revision A of signoff-4 and signoff-6. ``mend_1_layout.png`` shows
+revision A of mend-1 (signoff-24), and ``mend_1_metal_layout.png`` revision C of mend-1 with only the
+patch's nets and taps drawn over the cells (both in ``mend_1.rst``). Revision B differs from revision A
+in about 230 cells near the modulator, too few to show at that scale. ``milksnake_140_layout.png`` shows
+the 140 MHz grade of signoff-140 (in ``grade_140.rst``). ``milksnake_metal_layout.png`` shows revision C
+of metal-1 with only the patch's nets and taps drawn over the cells, Metal4 north-south and Metal5
+east-west (in ``revision_c.rst``). ``milksnake_compact_layout.png`` (in ``compact.rst``) shows the
+compact derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksnake_compact_congestion.png``
+(in ``compact_place_2.rst``) its placement and global route. ``milksnake_lp_1_5_layout.png`` (in
+``lp.rst``) shows the low-power derivative of signoff-18, and ``milksnake_lp_layout.png`` and
+``lp_2_branches.png`` (in ``lp_2.rst``) its layout revision 2 of signoff-20 and the clock nets below its
+gates; ``lp_tree_1.png`` the latter for release 1.5's layout. The layouts of the grade and both
+derivatives from mend-1 are not drawn. The open and weak points
+of the released configurations are listed in ``open_points.rst``.

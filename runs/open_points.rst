@@ -7,20 +7,26 @@ shows it. The README keeps a short list and points here.
 Timing margins
 --------------
 
-- The grade's SRAM reads close by useful skew alone, with little margin: sign-off setup +0.101 ns,
-  and 0.538 ns of the 0.6 ns skew over registers and SRAM clock pins (signoff-140). The skew budget
-  is set in the flow's estimate and calibrated against the extraction that sign-off and the own
-  check read. Two routings that the flow saw as equal differed by 0.2 ns in the check (grade-route-8
-  and -9), so any change to the grade's flow must be judged on the routed layout. The two-cycle read
-  of the plan was not needed and was not built.
-- The ECO leaves the modulator loop 0.235 ns of setup slack at sign-off, against 2.1 ns in revision
-  A and 1.49 ns in a full re-synthesis trial (eco-2, signoff-5).
+- The grade's SRAM reads close by useful skew alone, with little margin: on the layout of the mended
+  RTL, sign-off setup +0.033 ns at the line buffer's tag RAM read, with 0.520 ns of the 0.6 ns skew
+  over registers and SRAM clock pins (signoff-23, ``mend_1.rst``), after the flow's skew budget was
+  raised to 0.50 ns and its read margin to 0.25 ns; with 0.48 ns and 0.2 ns it read -0.005 ns. The
+  skew budget is set in the flow's estimate and calibrated against the extraction that sign-off and
+  the own check read, so any change to the grade's flow must be judged on the routed layout. The
+  two-cycle read of the plan was not needed and was not built.
+- Revision B's ECO leaves the modulator loop little setup slack at sign-off (mend-1: 0.448 ns in the
+  flow, +0.243 ns in sign-off, signoff-25), and that slack follows the base's placement more than the base's
+  own loop slack: over the bases tried with the mended RTL it ranged from 0.003 to 0.500 ns in the flow,
+  and sign-off read 0.19 ns below the flow. Revision A's loop keeps 1.93 ns in the flow, under the
+  plan's aim of 2 ns.
 
 Routing
 -------
 
-- The grade's global route leaves 2 gcell edges one track over the reduced capacity (revision A has
-  none). Detailed routing is clean (grade-route-10).
+- The compact derivative's global route leaves 6 gcell edges, 1 to 3 tracks over the reduced capacity,
+  at the south-west corner of the east line-buffer column, where the template registers' gated clock
+  trees turn into the band (mend-1; the layout before the mend had none). A corner of low placement
+  density there left 6. Detailed routing is clean.
 
 Compact derivative
 ------------------
@@ -53,7 +59,9 @@ Low-power derivative
   signoff``. The check without the macro group, which stood in (1.9% and 1.8%, at most 2%), reads 2.3% on
   revision 2, whose smaller clock network no longer hides the register figure, and fails: ``make
   lp-phase-power`` exits 1 at 786fb74. The phase figures of revision 2 are given with that caveat.
-- Layout revision 2's global route afresh leaves 2 gcell edges one track over the reduced capacity (r2-25, the
+- The low-power derivative's layout from the mended RTL leaves 4 gcell edges over the reduced capacity in
+  its global route afresh, at the same south-west corner of the east line-buffer column (mend-1). Layout
+  revision 2's global route afresh left 2 gcell edges one track over the reduced capacity (r2-25, the
   layout of signoff-20): one at the mouth of the channel east of lane 0's exposure table, (820.8, 158.4) um,
   and one in the corridor at the south-west corner of the east line-buffer column, (1152.0, 734.4) um; the
   tightest area reads 102%. Detailed routing is clean and sign-off passes. The channel east of lane 0's
@@ -81,6 +89,8 @@ Low-power derivative
   pin, the compact derivative's tree below its trunk, and the register saving from all of the Liberty groups
   of a register's clock pin, which reproduces the measured register figures; with the held state's group
   alone the savings are about two thirds, and still no gate of revision 2 costs more than it saves.
+- In sign-off's draw on the mended low-power RTL (signoff-28), ``exposure_held_q`` without reset survives
+  as well as the two below and ``!axi_toggle`` inverted; 27 of 30 and 19 of 20 are caught.
 - Two mutants of the low-power RTL survive in sign-off's draw. ``bank_held_next`` stuck at 0 in the
   curve banks' skip only costs reads, which no output shows; ``make lp-sram-reads``, which holds each curve
   bank and exposure table to 0.35 reads a streaming cycle, catches it (0.873 with the mutant), but sign-off
@@ -94,24 +104,34 @@ Low-power derivative
 ECOs and spares
 ---------------
 
-- Revision B's ECO used one spare cell (the clamp flop). The spare gates lay too far from the loop,
-  spread by global placement, so the patch gates are new (eco-1).
+- Revision B's ECO takes its spares from the modulator and register-file groups; on the layout of the
+  mended RTL the clamp's spare flop lies 312 um from the nearest axi_clk flop, so the clamp joins the
+  net above that flop's leaf buffer, one buffer stage earlier than the registers it sits among in
+  function (mend-1).
 - Revision C's proof bad case with the count gating undone ends with no answer (exit 2, a failure of
   the proof) rather than a counterexample, because the difference lies 65,536 events from reset
   (metal-1).
-- Revision C's carry tap is driven by a nand2_1, at 63.4 fF against the 109 fF at which it reaches
-  1.0 ns (metal-1).
-- 69 spare gates remain, 550 um and more from the counters and the read path, so a further metal
-  change there would again need long nets (metal-1).
+- Revision C's taps and CONFIG select are found by function on whatever synthesis made of revision B,
+  and the edit stops where no net matches; on the mended RTL's layout its qualifier is a buf_2 686 um
+  from the counters' spares (0.36 ns of slew), the longest net of the patch (mend-1).
 
 Verification
 ------------
 
-- Mutant survivors that no test reaches stay, each with its reason in ``mutants_1.rst``:
-  ``access_write`` without reset in the standard draw of all four configurations and
-  ``join_edge_zero_q`` without reset in revision B's, which change no output; logic whose only effect
-  is a cycle that the specification leaves open (STATUS.IDLE, and BRESP and RRESP while their valid
-  is low); and redundant terms of the stream control.
+- Mutant survivors that no test reaches stay, each with its reason in ``mutants_1.rst``, which was run
+  on the RTL before the mend: ``join_edge_zero_q`` without reset in revision B's draw, which changes no
+  output; logic whose only effect is a cycle that the specification leaves open (STATUS.IDLE, and BRESP
+  and RRESP while their valid is low); and redundant terms of the stream control. ``access_write`` no
+  longer has a reset, so its survivor is gone. In sign-off's standard draw on the mended RTL of
+  revision A and the grade, ``!axi_toggle`` inverted in ``milksnake_phase.sv`` survives the bench; it
+  makes axi_edge_next read 1 on every core edge, so an AXI request acts on both core edges of its
+  cycle. It was not analysed further, and the seeds 1 to 5 of mutants-1 were not drawn again on the
+  mended RTL.
+- A core reset asserted within a setup or hold window of a core_clk edge is an asynchronous event: the
+  event registers, the table reset's first stage and the table port's IDLE capture may then resolve
+  either way, which the specification allows. A zero-delay simulation lands every reset cleanly, so the
+  testbench sweeps the reset half a cycle after each edge, and the table inputs check shows structurally
+  that no register the core reset clears drives a table macro or the read data through logic.
 - The interface timings are moved by one cycle only by ``make bench-timing-shifts``, which is outside
   CI; it runs on each release's RTL and bench (bench-shifts-2, ``release_1_4.rst``).
 - The upper bound of 8 s_axi_aclk cycles on table refusals after a reset is not tested.

@@ -9,7 +9,7 @@ in IHP SG13G2 at 118 MHz, with a 140 MHz speed grade, a compact
 derivative in 20% less die and a low-power derivative of that, 15 SRAM
 macros and an AXI4-Lite port for its tables and registers.
 
-![routed layout of revision A](runs/milksnake_layout.png)
+![routed layout of revision A from the mended RTL](runs/mend_1_layout.png)
 
 Revision A is the design as built by the flow. Revision B adds a residual
 clamp as a functional ECO on revision A's routed layout, and revision C
@@ -21,122 +21,125 @@ of at most 2,400,000 um2 (`runs/compact.rst`). The low-power derivative
 (`milksnake_lp`) is the compact derivative with clock gates and skipped
 SRAM reads added by a patch to a copy of revision A's RTL, with the same
 outputs on every cycle (`runs/lp.rst`); its layout revision 2 places the
-clock trees below the gates with their registers (`runs/lp_2.rst`), and
-its column below gives revision 2's figures. `doc/plan.rst` describes
-each, and `doc/interface.rst` gives the ports and registers.
+clock trees below the gates with their registers (`runs/lp_2.rst`). All six
+were laid out again from the RTL with the reset mend (`runs/mend_1.rst`),
+and the figures below are of those layouts. `doc/plan.rst` describes each,
+and `doc/interface.rst` gives the ports and registers.
 
 ## Targets and results
 
-Each figure names its run. signoff-11 to signoff-14 are the whole
-sign-offs of revisions A, B and C and the grade with `--record`, at
-commit a43e934 (`runs/release_1_3.rst`), and signoff-16 that of the
-compact derivative at dd4b7bb (`runs/compact.rst`), and signoff-20 that
-of the low-power derivative's layout revision 2 at 786fb74 (`runs/lp_2.rst`); the other runs are
-listed in `runs/README.rst`. Slack is sign-off's, with its own
-extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
-(1.08 V, 125 C) for setup and the fast corner for hold.
+Each figure names its run. signoff-23 to signoff-28 are the whole
+sign-offs with `--record` of the grade, revisions A, B and C, and the
+compact and low-power derivatives, laid out from the mended RTL, and
+mend-1 their flow (`runs/mend_1.rst`); the other runs are listed in
+`runs/README.rst`. Slack is sign-off's, with its own extraction, 5% OCV
+and 250 ps of setup uncertainty, at the slow corner (1.08 V, 125 C) for
+setup and the fast corner for hold.
 
 | target | specification | revision A | revision B | revision C | 140 MHz grade | compact | low-power | run |
 |---|---|---|---|---|---|---|---|---|
 | line period, source always valid | <= 2,079 cycles | 2,050 | 2,050 | 2,050 | 2,050 | 2,050 | 2,050 | bench `test=workload` |
 | latency, last input pixel of a window to its pulse code | <= 18 cycles | 16 | 16 | 16 | 16 | 16 | 16 | bench `test=workload` |
 | ERROR_COUNT past 65,535 framing errors; CONFIG[11:8] REVISION | revision C: holds at 0xFFFF; reads 2 | wraps; 0 | wraps; 0 | 0xFFFF; 2 | wraps; 0 | wraps; 0 | wraps; 0 | bench `test=counters` of each revision |
-| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-11, -12, -13, -14, -16, -20 |
-| setup slack | >= 0 | +1.068 ns | +0.235 ns | +0.234 ns | +0.101 ns | +1.096 ns | +0.730 ns | signoff-11, -12, -13, -14, -16, -20 |
-| hold slack, both modes | >= 0 | +0.076 ns | +0.054 ns | +0.054 ns | +0.067 ns | +0.058 ns | +0.073 ns | signoff-11, -12, -13, -14, -16, -20 |
-| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 2.08 ns (flow) | 0.41 ns (flow), 0.235 ns (sign-off) | as revision B (not touched) | 1.47 ns (flow) | 2.41 ns (flow) | 2.04 ns (flow) | closure-1, eco-2, grade-route-10, compact-place-2, signoff-19, r2-25 |
-| SRAM reads at 140 MHz | >= 0 | | | | +0.10 ns (512x64, flow), sign-off setup as above |  |  | grade-route-10 |
-| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 215 (196 added, 19 moved; 91 removed, 49 resized) | 0 (7 spare gates taken, 36 nets rerouted) |  | |  | signoff-5, -9 |
-| core clock insertion | <= 3.0 ns | 1.76 ns | 1.76 ns | 1.76 ns | 1.75 ns (registers), 1.90 ns (latest pin, own check) | 1.63 ns (registers), 1.87 ns (latest pin, own check) | 1.98 ns (registers), 2.24 ns (latest pin, own check) | signoff-11, -12, -13, -14, -16, -20; own clock-tree-check |
-| clock skew, registers | <= 0.6 ns | 0.125 ns | 0.125 ns | 0.125 ns | 0.156 ns | 0.267 ns | 0.347 ns | signoff-11, -12, -13, -14, -16, -20 |
-| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.324 ns | 0.325 ns | 0.324 ns | 0.538 ns (SRAM advance included) | 0.441 ns | 0.301 ns (SRAM clock lag included) | own clock-tree-check, each corner's RC |
-| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.175 ns (slow) | 0.175 ns (slow) | 0.175 ns (slow) | 0.162 ns (slow) | 0.181 ns (slow) | 0.169 ns (slow) | own clock-tree-check, each corner's RC |
-| SRAM read-data load, slow corner | <= 64 fF | 32.9 fF | 32.9 fF | 32.9 fF | 30.2 fF | 12.3 fF | 37.5 fF | own clock-tree-check |
+| counter events of pairs transferred before a core reset | all kept | kept | kept | kept | kept | kept | kept | bench `test=reset_events` (24 points) of each RTL |
+| table macro inputs and read data from registers the core reset clears asynchronously | none | none | none | none | none | none | none | own table-inputs-check, each final netlist |
+| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-24, -25, -26, -23, -27, -28 |
+| setup slack | >= 0 | +1.109 ns | +0.243 ns | +0.243 ns | +0.033 ns | +0.896 ns | +0.701 ns | signoff-24, -25, -26, -23, -27, -28 |
+| hold slack, both modes | >= 0 | +0.082 ns | +0.082 ns | +0.082 ns | +0.055 ns | +0.046 ns | +0.055 ns | signoff-24, -25, -26, -23, -27, -28 |
+| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 1.93 ns (flow) | 0.448 ns (flow), 0.243 ns (sign-off) | as revision B (not touched) | 0.94 ns (flow) | 2.20 ns (flow) | 1.78 ns (flow) | mend-1, signoff-25 |
+| SRAM reads at 140 MHz | >= 0 | | | | +0.042 ns (512x32, flow), sign-off setup as above |  |  | mend-1 |
+| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 229 (210 added, 19 moved; 93 removed, 53 resized) | 0 (5 spare gates taken, 17 nets rerouted) |  | |  | signoff-25, -26 |
+| core clock insertion | <= 3.0 ns | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.72 ns (registers), 1.83 ns (latest pin, own check) | 1.76 ns (registers), 2.00 ns (latest pin, own check) | 2.06 ns (registers), 2.51 ns (latest pin, own check) | signoff-24, -25, -26, -23, -27, -28; own clock-tree-check |
+| clock skew, registers | <= 0.6 ns | 0.150 ns | 0.258 ns | 0.258 ns | 0.152 ns | 0.318 ns | 0.500 ns | signoff-24, -25, -26, -23, -27, -28 |
+| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.299 ns | 0.301 ns | 0.301 ns | 0.520 ns (SRAM advance included) | 0.520 ns | 0.524 ns (SRAM clock lag included) | own clock-tree-check, each corner's RC |
+| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.157 ns (slow) | 0.164 ns (slow) | 0.164 ns (slow) | 0.152 ns (slow) | 0.181 ns (slow) | 0.172 ns (slow) | own clock-tree-check, each corner's RC |
+| SRAM read-data load, slow corner | <= 64 fF | 13.3 fF | 13.3 fF | 13.3 fF | 8.1 fF | 12.1 fF | 31.5 fF | own clock-tree-check |
 | TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | 39, all 6 um | 39, all 6 um | own gds-check |
-| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 2 edges (1 over each) | 0 | 2 edges (1 over each), detailed routing clean | closure-1, metal-1, grade-route-10, compact-place-2, r2-25 (`runs/lp_trials.rst`) |
-| utilization at floorplan | 53%; 66.5% for the compact derivative, the low-power derivative's own | 52.9% | same layout | same layout | 52.9% | 66.4% (its own aim 66.5%) | 66.2% (its own aim 66.2%) | check-floorplan, compact-check-floorplan, lp-check-floorplan |
-| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.4 x 1,353.2 um (1.598:1), die 3,003,028 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-4, -9, -140, -16, -20 |
-| size | 30,000 cells planned, 60,000 ceiling | 22,818 synthesized, 29,970 placed | 22,875 synthesized, 30,075 placed | 22,854 synthesized, 30,075 placed | 22,921 synthesized, 30,098 placed | 22,818 synthesized, 30,190 placed | 21,813 synthesized, 30,020 placed | signoff-11, -12, -13, -14, -16, -20 |
-| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.099% | 0.099% | 0.099% | 0.137% | 0.109% | 0.050% | signoff-11, -12, -13, -14, -16, -20 |
-| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.1 mW | 24.1 mW | 24.1 mW | 29.3 mW (7.142 ns) | 24.4 mW | 11.9 mW | signoff-11, -12, -13, -14, -16, -20 |
-| power by phase: idle (table loading), streaming | low-power streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.4 mW, 45.8 mW | 3.91 mW (-79%), 24.7 mW (-46%) | power-1, lp-4 (`make phase-power`) |
-| SRAM reads per streaming cycle, all 15 macros | | 9.98 (revision A's RTL) | | | | 9.98 | 4.16 | power-1, sram-2 |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-11, -12, -13, -14, -16, -20 |
-| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-11, -12, -13, -14, -16, -20 |
-| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | signoff-11, -12, -13, -14, -16, -20 |
-| mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | 26 of 30 (seed 5), 15 of 20 (seed 2) | not run (revision A's RTL and bench) | not run (the low-power RTL and the locked bench) | mutants-1 |
+| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 0 | 6 edges (1 to 3 over), detailed routing clean | 4 edges (route afresh), detailed routing clean | mend-1 |
+| utilization at floorplan | 53%; 66.5% for the compact derivative, the low-power derivative's own | 53.0% (core fixed by the die limit) | same layout | same layout | 52.9% | 66.5% (its own aim 66.5%) | 66.2% (its own aim 66.2%) | check-floorplan, compact-check-floorplan, lp-check-floorplan |
+| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.9 x 1,353.2 um (1.598:1), die 3,003,688 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-24, -25, -26, -23, -27, -28 |
+| size | 30,000 cells planned, 60,000 ceiling | 22,971 synthesized, 30,260 placed | 22,994 synthesized, 30,377 placed | 22,953 synthesized, 30,377 placed | 23,059 synthesized, 30,176 placed | 22,971 synthesized, 30,365 placed | 21,929 synthesized, 30,415 placed | signoff-24, -25, -26, -23, -27, -28 |
+| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.086% | 0.086% | 0.086% | 0.143% | 0.137% | 0.085% | signoff-24, -25, -26, -23, -27, -28 |
+| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.0 mW | 24.0 mW | 24.0 mW | 29.5 mW (7.142 ns) | 24.3 mW | 12.3 mW | signoff-24, -25, -26, -23, -27, -28 |
+| power by phase: idle (table loading), streaming | low-power streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.35 mW, 45.77 mW | 4.31 mW (-77%), 25.27 mW (-45%) | power-2, lp-5 (`make phase-power`) |
+| SRAM reads per streaming cycle, all 15 macros | | 9.98 (revision A's RTL before the mend) | | | | 9.98 (before the mend) | 4.16 | power-1, lp-sram-reads of mend-1 |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-24, -25, -26, -23, -27, -28 |
+| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-24, -25, -26, -23, -27, -28 |
+| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | signoff-24, -25, -26, -23, -27, -28 |
+| mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | not run on the mended RTL (26 of 30, 15 of 20 before it) | as revision A | as revision A | as revision A | not run | not run | mutants-1 |
 
 ## Status
 
-Release 1.5 is commit 2388816. From a clean checkout beside the locked
-limits, `make signoff` rebuilt all six configurations, printed the md5 of
-their final DEFs (the five released ones as in release 1.4), and gave
-SIGNOFF PASS on each, with every own check passing and each bad case
-failing: 96 passed, 0 failed (signoff-19, `runs/release_1_5.rst`).
-`signoff run --release` passed on all six (release-7), and `make handoff`
-wrote all six sets of views.
+The reset mend is commit ca085c1 with its tests (6dd7a8d): counter events
+of pairs transferred before a core reset are kept, and no register that
+the core reset clears asynchronously drives a table macro's inputs or the
+read-back through logic; the interface and the plan state the scheme
+(Clocks and resets). All six configurations were laid out again from the
+mended RTL (revisions B and C as ECOs on the new bases), and each whole
+sign-off with `--record` gave SIGNOFF PASS: signoff-23 (grade), -24
+(revision A), -25 (revision B), -26 (revision C), -27 (compact) and -28
+(low-power), at commit 47e9814 and, for the low-power derivative, d32ffc6
+(`runs/mend_1.rst`). Each configuration's own checks passed with every
+bad case failing, apart from the low-power derivative's phase consistency
+check (below). Their final DEFs are
 
-The low-power derivative's layout revision 2 is commit 786fb74 (final DEF
-35b307eea059691a2d7ca8a3de590e3c). Its whole sign-off with `--record`
-gave SIGNOFF PASS (signoff-20). It supersedes release 1.5's layout of the
-derivative (final DEF 92cae70b), which still rebuilds from 2388816. From a
-clean checkout of d46c421 beside the locked limits, `make signoff` rebuilt
-all six configurations, the five released final DEFs byte for byte, and
-gave SIGNOFF PASS on each, with 98 passed and 1 failed: the derivative's
-phase consistency check without the macros, at 2.3% against 2% (signoff-21,
-`runs/release_1_6.rst`). `signoff run --release` then passed on all six
-(release-8) and all six sets of hand-off views stand. With that one own
-check failing, release 1.6 is not closed.
-Continuous integration passed 39 of 39 steps in 8 min 50 s at d46c421
-with an empty HOME, the derivative's layout and its clone check among them.
-Later commits change only documents, run records and the record script of
-`make gate-branches`.
+| configuration | final DEF md5 |
+|---|---|
+| revision A | 394346ec0d0f277c86598a2813ce313d |
+| revision B | 19bfe9385a146bbc6383bf558114e314 |
+| revision C | a7d7abfa11a1529deadf54bcdec2bef0 |
+| 140 MHz grade | 272c766075997b165d4ec3ad21959835 |
+| compact | eeba44dba9b28e85cc771f2140043987 |
+| low-power | fad59102f7ffcfd858b6c9a2b286cda2 |
+
+No `make signoff` from a clean checkout and no release run were made on
+these layouts, so no release is closed here. Releases 1.0 to 1.5 and the
+low-power derivative's layout revision 2 (`runs/release_1_5.rst`,
+`runs/release_1_6.rst`) hold the RTL before the mend and rebuild from
+their own commits. Continuous integration passed 43 of 43 steps, its lanes
+in 822 s, at d32ffc6 with an empty HOME; later commits change only
+documents and run records.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
 feed points and CI in lanes (release 1.3), the compact derivative
-(release 1.4), the low-power derivative (release 1.5), and in layout
-revision 2:
-
-- its clock trees: gate clones at their registers, resized trees and
-  SRAM clock lag take the clock network while streaming from 11.50 to
-  5.35 mW and streaming from 30.85 to 24.67 mW (lp-4), the workload run
-  to 11.87 mW (signoff-20), skew to 0.301 ns and slew to 0.169 ns, with
-  idle at 3.91 mW; no gate costs more than it saves
-  (`runs/lp_tree_1.rst`, `runs/lp_2.rst`, `runs/lp_trials.rst`);
-- proofs after the tree: the final netlist's equivalence with clones
-  folded, the clone check and its bad case, and the scan shift through
-  the final netlist.
+(release 1.4), the low-power derivative (release 1.5), its layout revision
+2's clock trees and proofs after the tree (`runs/lp_2.rst`), and the reset
+mend in all six configurations, with its testbench sweep and the table
+inputs check.
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
-- release 1.6: the phase consistency check above;
-- the low-power derivative's clock network while streaming, 5.35 mW
-  against 5.24 mW, and with its registers 14.70 mW against 14.67 mW;
-- its global route afresh leaves 2 gcell edges one track over the
-  reduced capacity, one at the mouth of the channel east of lane 0's
-  exposure table, which is full to within a track, and one in the
-  corridor between the line buffers' columns; detailed routing is clean;
+- a clean rebuild with `make signoff` and the release runs of the mended
+  layouts (`make handoff` wrote all six sets of views);
+- the low-power derivative on its layout from the mended RTL: idle
+  4.31 mW against the 4.0 mW target of layout revision 2, the clock
+  network while streaming 5.81 mW against 5.24 mW, skew 0.524 ns; its
+  global route afresh leaves 4 gcell edges over the reduced capacity;
+- the compact derivative's global route leaves 6 gcell edges over the
+  reduced capacity at the south-west corner of the east line-buffer
+  column, where its layout before the mend had none; detailed routing is
+  clean;
 - tool: sign-off's power over the whole run is not the mean of its
-  windows for the macros (+71.8%) and the registers (-4.5% on the
-  low-power layouts, +3.0% on the compact one); the check without the
-  macros that stood in reads 2.3% on revision 2 against its 2%, and
-  fails (`make lp-phase-power`);
-- the compact derivative's power (24.4 mW) and wire length came out above
-  revision A's, where the plan expected them to fall;
+  windows for the macros (+71.9%) and the registers (-4.5% on the
+  low-power layouts); the check without the macros that stood in reads
+  2.2% on the low-power derivative against its 2%, and fails (`make
+  lp-phase-power`);
+- the compact derivative's power (24.3 mW) and wire length came out above
+  revision A's (24.0 mW), where the plan expected them to fall;
 - the grade's SRAM reads close by useful skew with little margin (setup
-  +0.101 ns, 0.538 of 0.6 ns skew), and its global route leaves 2 gcell
-  edges one track over the reduced capacity;
-- revision B's modulator loop keeps 0.235 ns of setup slack at sign-off;
-- mutant survivors, each with its reason (`runs/mutants_1.rst`,
-  `runs/open_points.rst`): `access_write` without reset in every standard
-  draw, which no test can catch; in sign-off's draw on the low-power RTL,
-  a curve bank's skipped-read flag stuck at 0, which only `make
-  lp-sram-reads` catches, and a redundant clear at engine start;
+  +0.033 ns, 0.520 of 0.6 ns skew);
+- revision B's modulator loop keeps +0.243 ns of setup slack at sign-off,
+  and revision A's loop 1.93 ns against the plan's aim of 2 ns; the ECO's
+  result follows the base's placement;
+- mutant survivors: `!axi_toggle` inverted in sign-off's draws on the
+  mended RTL, not analysed further, and those of `runs/mutants_1.rst`;
+  the seeds 1 to 5 and `make bench-timing-shifts` were not run on the
+  mended RTL;
 - revision C's proof bad case with the count gating undone ends with no
   answer rather than a counterexample;
-- the lockstep bench repeats the locked bench's AXI master, pixel source
-  and register map rather than sharing them.
+- the lockstep bench repeats the testbench's AXI master, pixel source and
+  register map rather than sharing them.
 
 ## Using it
 
@@ -148,7 +151,7 @@ in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A, the grade and both derivatives through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, the feed-point and extraction checks, a short lockstep run of the low-power RTL against revision A's, the low-power layout to its final netlist with the clone check, and the bad cases, in five lanes side by side |
+| `make ci` | the test command: bench, coverage and mutant checks of revisions A, B and C, the flows of revision A, the grade and both derivatives through placement with their proofs, early sign-off and floorplan checks, the proofs of revisions B and C, the feed-point and extraction checks, a short lockstep run of the low-power RTL against revision A's, the low-power layout to its final netlist with the clone check, the table inputs check on the synthesized netlists of revision A and the low-power derivative, and the bad cases, in five lanes side by side |
 | `make gds`, `make eco-gds`, `make metal-gds`, `make grade-gds`, `make compact-gds`, `make lp-gds` | revisions A, B and C, the 140 MHz grade, the compact and the low-power derivative to GDS; any other target runs for them as `eco-`, `metal-`, `grade-`, `compact-` or `lp-TARGET` |
 | `make handoff` | the views of all six in `build/handoff/` |
 | `make signoff` | rebuilds all six from a clean checkout, prints the md5 of their final DEFs, and runs each whole sign-off and the own checks |
@@ -156,6 +159,7 @@ in `$FLOW_HOME`.
 | `make compact-floorplan-record`, `make compact-spare-report` | the derivative's region densities, nets across cuts and congestion picture, and its spare cells |
 | `make compact-phase-power`, `make lp-phase-power` | sign-off's power check over the idle window, the streaming window and the whole workload run, side by side, summed by unit, with the registers' clock activity |
 | `make lp-lockstep`, `make lp-sram-reads` | the low-power RTL against revision A's on the same random stimulus, every output on every cycle; the SRAM reads per streaming cycle by macro |
+| `make table-inputs-check` | every input of the curve banks and exposure tables, and the AXI capture of their read data, traced to registers that the core reset does not clear (`eco-`, `metal-`, `grade-`, `compact-`, `lp-table-inputs-check` for the others) |
 | `make lp-gate-branches`, `make lp-clone-check`, `make lp-final-equivalence` | each clock gate's tree with its power by phase and picture; the clones traced to their originals; the final netlist proved against the RTL |
 
 Make `build/` a link to a folder outside the checkout if you like; every
