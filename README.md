@@ -97,8 +97,8 @@ these layouts, so no release is closed here. Releases 1.0 to 1.5 and the
 low-power derivative's layout revision 2 (`runs/release_1_5.rst`,
 `runs/release_1_6.rst`) hold the RTL before the mend and rebuild from
 their own commits. Continuous integration passed 43 of 43 steps, its lanes
-in 822 s, at d32ffc6 with an empty HOME; later commits change only
-documents and run records.
+in 669 s, at 7999cee with an empty HOME (and in 822 s at d32ffc6, beside
+a sign-off run); later commits change only this README.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
