@@ -276,7 +276,8 @@ STATUS.IDLE is set when the engine is stopped, any due tail has been
 flushed and the last pulse code has left the output register. It is clear
 in reset and falls within 4 axi_clk cycles of ENABLE being set. A read
 accepted 12 axi_clk cycles or more after the edge at which the engine
-stops returns IDLE set. Tables (curve and exposure) can be read and
+stops, or, where a page tail is then flushed, after the flush's last
+turnaround, returns IDLE set. Tables (curve and exposure) can be read and
 written only while STATUS.IDLE is set and CONTROL.ENABLE is clear.
 
 Registers
