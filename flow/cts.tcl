@@ -301,6 +301,44 @@ if {[llength $advanced_macros]} {
     source flow/macro_clock.tcl
 }
 
+# Where the settings name gates, the nets of their trees lose the builder's non-default rule, once the trees
+# stand as built, so that no step of the tree sees the change.
+proc clear_tree_rules {gate} {
+    set cleared 0
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+        foreach iterm [loads $net] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend front [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $cleared
+}
+if {[llength $ndr_free_gates]} {
+    set cleared 0
+    set trees 0
+    foreach gate [clock_gates] {
+        if {[llength [lmap pattern $ndr_free_gates { expr {[string match $pattern [$gate getName]] ? 1 : [continue]} }]]} {
+            incr cleared [clear_tree_rules $gate]
+            incr trees
+        }
+    }
+    puts "tree: non-default rule taken off $cleared nets of $trees gated trees"
+}
+
 # repair slew and load, then hold at both corners, then setup
 repair_design
 repair_timing -hold -hold_margin $hold_margin

@@ -152,6 +152,9 @@ set gate_buffer sg13g2_buf_8
 set gate_drive_distance 40.0
 # widest box of a gate and the registers that it drives directly, as width plus height in um; empty: no bound
 set gate_drive_span {}
+# clock gates, by instance pattern, whose tree nets lose the builder's non-default rule (wider spacing)
+# once the trees stand; empty: every tree keeps the builder's rule
+set ndr_free_gates {}
 # clock gates to clone where their registers lie in parts (flow/gate_clones.tcl), the widest part as width
 # plus height in um, and the fewest registers that a clone drives where a nearer part can take them
 set gate_clone_patterns {}
