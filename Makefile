@@ -85,7 +85,7 @@ GLOBAL_KEY := $(call chain,$(PDN_KEY) $(call hash,flow/global_place.tcl flow/sca
 PLACE_KEY := $(call chain,$(GLOBAL_KEY) $(call hash,flow/place.tcl) $(call section,detailed placement and repair))
 CTS_KEY := $(call chain,$(PLACE_KEY) $(call hash,flow/cts.tcl flow/gate_clones.tcl flow/tree_resize.tcl flow/macro_clock.tcl $(SDC_FILES) tools/layout_hooks.tcl) \
     $(call section,clock tree))
-GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl flow/clock_split.tcl) $(call section,global routing))
+GLOBAL_ROUTE_KEY := $(call chain,$(CTS_KEY) $(call hash,flow/global_route.tcl flow/clock_split.tcl flow/tree_resize.tcl) $(call section,global routing))
 GUIDES_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/write_guides.tcl))
 ANTENNAS_KEY := $(call chain,$(GLOBAL_ROUTE_KEY) $(call hash,flow/antennas.tcl))
 ROUTE_KEY := $(call chain,$(ANTENNAS_KEY) $(call hash,flow/route.tcl) $(call section,detailed routing))

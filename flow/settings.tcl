@@ -184,6 +184,16 @@ set route_afresh_iterations {}
 set clock_net_slew {}
 # split a trunk's tap net as well, which drives the first buffers of its tree
 set split_trunk_taps 0
+# transition in the routes' estimate to which the taps' trees are sized again after the splits, in ns;
+# empty keeps the tree stage's sizes
+set routed_tap_tree_slew {}
+# the same for the trees below the clock gates, with the taps' trees
+set routed_gated_tree_slew {}
+# most that the routed resize may delay any clock pin, in ns
+set routed_resize_delay 0.05
+# how far below the latest arrival an early branch may be delayed by the routed resize, in ns; empty: no
+# further than the budget above
+set routed_resize_margin {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
