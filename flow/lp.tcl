@@ -61,6 +61,16 @@ set clock_net_slew 0.14
 # The core trunk's tap net drives the first six buffers of its tree across the die, and on the layout of
 # the mended RTL it reached 0.208 ns at four of them at the slow corner, so it is split as well.
 set split_trunk_taps 1
+# Size the trees again on the routes once the splits stand (flow/tree_resize.tcl): every buffer below the
+# gates and in the taps' trees to the smallest that holds 0.14 ns, the split limit, at every pin below it.
+# A clock pin may arrive at most 0.05 ns later than before, or, on an early branch, up to 0.05 ns under the
+# latest arrival. With it the clock network while streaming reads 5.06 mW against 5.82 mW without, idle
+# 4.14 mW against 4.32 mW, and the skew 0.486 ns against 0.536 ns (trials mt-14 and mt-18,
+# runs/mend_2.rst). Sized to the limit alone, the skew rose to 0.70 to 0.82 ns (mt-1 to mt-9).
+set routed_tap_tree_slew 0.14
+set routed_gated_tree_slew 0.14
+set routed_resize_delay 0.05
+set routed_resize_margin 0.05
 
 # detailed routing
 # Sign-off reads the slow corner's wires with 12% more capacitance than the nominal extraction that the
