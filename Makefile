@@ -398,7 +398,7 @@ signoff:
 	$(MAKE) --no-print-directory lp-gds
 	md5sum $(FLOW)/12_final.def $(ECO_FLOW)/12_final.def $(GRADE_BUILD)/12_final.def $(METAL_FLOW)/12_final.def \
 	    $(COMPACT_BUILD)/12_final.def $(LP_BUILD)/12_final.def
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for revision in a b 140 c compact lp; do \
 	    if [ $$revision = a ]; then config=signoff/milksnake.toml; out=$(BUILD); checks="$(OWN_CHECKS)"; \
 	    elif [ $$revision = b ]; then config=signoff/milksnake_eco.toml; out=$(REVISION_B_BUILD); checks="$(ECO_CHECKS)"; \
@@ -416,10 +416,12 @@ signoff:
 	    for check in $$checks; do \
 	        echo "signoff: $$check"; \
 	        if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	        else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
+	        else failed=$$((failed + 1)); echo "signoff: $$check failed"; \
+	            if row=$$(grep -E "^$$check[[:space:]]" signoff/pending 2>/dev/null); then \
+	                listed=$$((listed + 1)); echo "signoff: $$check is listed in signoff/pending: $${row#$$check}"; fi; fi; \
 	    done; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$listed of them listed in signoff/pending"; \
 	[ $$failed -eq 0 ]
 
 # equivalence of the placed netlist with the RTL
