@@ -44,7 +44,7 @@ set spare_spread_spacing 300.0
 # first trial). A buffer goes beside each such gate.
 set gate_drive_distance 40.0
 # The template registers' trees toggle only when a template is written, yet the builder gives the upper
-# levels of each its non-default rule, about twice the spacing, and 12 of their nets crossed the south-west
+# levels of each its non-default rule, about twice the spacing, and 23 of their nets passed the south-west
 # corner of the east column of line buffers, where the corridor's traffic meets the band's and the global
 # route left 6 gcell edges over the reduced capacity. With the rule taken off their 170 nets once the trees
 # stand, the route leaves none (trial ct-2, runs/mend_2.rst).
