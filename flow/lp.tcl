@@ -73,7 +73,10 @@ set routed_resize_delay 0.05
 set routed_resize_margin 0.05
 
 # detailed routing
-# Sign-off reads the slow corner's wires with 12% more capacitance than the nominal extraction that the
-# repair on the routes sees, and on the layout of the mended RTL it read 1.056 ns of slew on a buf_1 that
-# drives 670 um across the north register channel (limit 1.0 ns), where the repair saw no violation.
-set routed_slew_margin 12
+# Sign-off reads the slow corner's wires with 12% more capacitance than the nominal extraction, which
+# raised the slew of a buf_1 driving 670 um along the north register channel from 0.911 ns in the flow's
+# extraction to 1.024 ns (limit 1.0 ns, trial mt-18, runs/mend_2.rst): 1.124 times. The repair on the
+# routes takes on only pins over a limit, so a margin on the slew (12% there; 20%, and 15% with every net
+# extracted in full, were tried) did not reach that net; it holds 0.85 ns as the limit instead, which
+# sign-off would read as 0.96 ns.
+set routed_slew_limit 0.85

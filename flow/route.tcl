@@ -16,6 +16,9 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 set_propagated_clock [all_clocks]
 extract_for_timing $reports/route.spef
 read_constraints_with_tree
+if {$routed_slew_limit ne ""} {
+    set_max_transition $routed_slew_limit [current_design]
+}
 hook repair_routes $routed_hold_margin $routed_slew_margin
 
 # check the routes

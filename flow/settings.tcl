@@ -203,6 +203,9 @@ set route_top_layer Metal5
 set routed_hold_margin 0.1
 # slew margin in percent for the repair on the extracted routes; empty: the limit itself
 set routed_slew_margin {}
+# slew limit in ns on every pin, held while the routes are repaired in place of the constraints' own;
+# empty: the constraints' limit
+set routed_slew_limit {}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # metal-only eco
