@@ -74,19 +74,19 @@ milksnake_lp,bench_latency_cycles,16
 milksnake_lp,bench_line_cycles,2050
 milksnake_lp,bench_stream_end_ns,633660
 milksnake_lp,bench_stream_start_ns,355544
-milksnake_lp,cell_area_um2,543407
+milksnake_lp,cell_area_um2,535894
 milksnake_lp,core_area_um2,2.33042e+06
 milksnake_lp,die_area_um2,2.39908e+06
 milksnake_lp,excepted_endpoints,4630
 milksnake_lp,exceptions,7
-milksnake_lp,hold_slack_ns,0.055103
+milksnake_lp,hold_slack_ns,0.009219
 milksnake_lp,max_delays_ns,48.474
 milksnake_lp,period_ns,8.474
-milksnake_lp,power_mw,12.3485
-milksnake_lp,setup_slack_ns,0.701459
+milksnake_lp,power_mw,11.8882
+milksnake_lp,setup_slack_ns,0.738282
 milksnake_lp,synth_cells,21929
 milksnake_lp,timed_endpoints,24677
-milksnake_lp,wire_length_um,2.2229e+06
+milksnake_lp,wire_length_um,2.20976e+06
 milksnake_metal,bench_latency_cycles,16
 milksnake_metal,bench_line_cycles,2050
 milksnake_metal,bench_stream_end_ns,633660
