@@ -135,9 +135,9 @@ What differs for the chip:
 - Grid straps and feed points. The TopMetal1 straps keep their width,
   pitch and rule over the smaller core: 19 of VDD and 20 of VSS. Its feed
   points are its own (``signoff/feed/milksnake_compact.toml``).
-- Power and IR drop. Sign-off measured 24.32 mW in the workload run, against
+- Power and IR drop. Sign-off measured 24.35 mW in the workload run, against
   revision A's 24.00 mW, and the static drop in the table under Pins and
-  power (signoff-27 and signoff-24, ``runs/mend_1.rst``).
+  power (signoff-30, ``runs/mend_2.rst``).
 
 Low-power derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -148,18 +148,15 @@ the cycle timing of every output are revision A's, and its outline, die,
 pin places, macro places, grid, clocks, constraints, port budgets, timing
 corners and scan chains are the compact derivative's. Its netlist,
 placement and routing are its own, so take all of its views together from
-``build/handoff/lp/``. Its layout revision 2 (``runs/lp_2.rst``) replaces
-release 1.5's layout with the same RTL, ports and outline; only the views
-change.
+``build/handoff/lp/``.
 
 What differs for the chip:
 
-- Power. Sign-off's power check gives 12.35 mW per engine over the
-  workload run at 8.474 ns on the layout of the mended RTL, against the
-  compact derivative's 24.32 mW, so 49.4 mW for four engines against
-  97.3 mW (signoff-28 and signoff-27; layout revision 2 gave 11.87 mW). The
-  run is 56% table loading while the engine is idle; the phase measurement
-  gives each part alone (lp-5 and power-2, ``runs/mend_1.rst``):
+- Power. Sign-off's power check gives 11.89 mW per engine over the
+  workload run at 8.474 ns, against the compact derivative's 24.35 mW, so
+  47.6 mW for four engines against 97.4 mW (signoff-30). The run is 56%
+  table loading while the engine is idle; the phase measurement gives each
+  part alone (mt-24 and ct-2, ``runs/mend_2.rst``):
 
   .. list-table::
      :header-rows: 1
@@ -169,23 +166,23 @@ What differs for the chip:
        - four engines
        - compact derivative, one engine
      * - idle, core_clk running
-       - 4.31 mW
-       - 17.2 mW
-       - 18.35 mW
+       - 4.14 mW
+       - 16.5 mW
+       - 18.39 mW
      * - streaming
-       - 25.27 mW
-       - 101.1 mW
-       - 45.77 mW
+       - 24.44 mW
+       - 97.8 mW
+       - 45.79 mW
      * - whole workload run (sign-off)
-       - 12.35 mW
-       - 49.4 mW
-       - 24.32 mW
+       - 11.89 mW
+       - 47.6 mW
+       - 24.35 mW
 
   Size the chip's supply for streaming on every engine at once. The
   static IR drop at the whole-run power is in the table under Pins and
   power; it was not run at the streaming power.
 - Clock gates. 38 integrated clock gates (sg13g2_slgcp_1, with 88 clones
-  placed at their registers on the layout of the mended RTL) of the core
+  placed at their registers) of the core
   clock stop each pipeline stage's registers when no valid data is in the
   stage before it, the line buffer's while no pixel is accepted, and the
   counters' and table port's between their accesses, and a curve-bank or
@@ -195,8 +192,8 @@ What differs for the chip:
   cycles are revision A's, which a lockstep run of both RTLs on the same
   stimulus compares on every cycle (``make lp-lockstep``). The gates are
   inside the block, below the core_clk pin; the timing models and SDCs
-  carry them, and the core_clk arrival at the registers is 2.06 ns at the
-  slow corner (signoff-28) against the compact derivative's 1.76 ns, within
+  carry them, and the core_clk arrival at the registers is 2.10 ns at the
+  slow corner (signoff-30) against the compact derivative's 1.72 ns, within
   the same 3.0 ns insertion limit.
 - Scan. Each gate's test enable is scan_en, so every gate passes the
   clock in shift mode, and the eight chains are the compact derivative's.
@@ -273,20 +270,15 @@ precision (runs ir-1 to ir-4, ``runs/power_grid.rst``).
    :header-rows: 1
 
    * - configuration
-     - fed along the whole TopMetal1 straps (release-4)
-     - fed at the TopVia2 crossings, placed worst (ir-1 to ir-4; the layouts of the mended RTL in their sign-offs)
+     - static IR drop, fed at the TopVia2 crossings placed worst (signoff-30)
    * - revisions A, B and C
-     - 0.099% (VDD), 0.087% (VSS), before the mend
-     - 0.086% (VDD), 0.066% (VSS) (signoff-24, -25, -26)
+     - 0.086% (VDD), 0.066% (VSS)
    * - 140 MHz grade
-     - 0.136% (VDD), 0.116% (VSS), before the mend
-     - 0.143% (VDD), 0.123% (VSS) (signoff-23)
+     - 0.143% (VDD), 0.123% (VSS)
    * - compact derivative
-     - not run
-     - 0.137% (VDD), 0.074% (VSS) (signoff-27)
+     - 0.137% (VDD), 0.074% (VSS)
    * - low-power derivative
-     - not run
-     - 0.074% (VDD), 0.085% (VSS) (signoff-28)
+     - 0.074% (VDD), 0.085% (VSS)
 
 TopMetal1 adds almost nothing, since the worst drop lies in the rails and
 via stacks under the clock tree's leaf buffers.

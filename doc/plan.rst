@@ -440,22 +440,17 @@ Floorplan sizes
      - 4 x 784.48 x 191.34, 416.64 x 191.34, 8 x 236.8 x 191.34 and
        2 x 784.48 x 64.36 um
    * - cell area at synthesis
-     - 404,940 um2
+     - 406,478 um2
      - synthesis with TEMPLATE_COUNT = 36
-   * - core area
-     - 2,921,740 um2
-     - (404,940 + 1,143,582) / 0.53
    * - core
-     - 2,162.4 x 1,353.24 um (2,926,246 um2), 1.598:1, 52.9%
-     - that area at 1.6:1, rounded to whole sites and rows
+     - 4,506 sites by 358 rows, 2,162.88 x 1,353.24 um (2,926,896 um2),
+       1.598:1; cells and macros fill 53.0%
+     - (406,478 + 1,143,582) / 0.53 at 1.6:1 on whole sites and rows gives
+       two sites more, whose die exceeds the limit; 4,506 sites is the
+       widest core that the die limit of 3,004,000 um2 allows at 358 rows
    * - die
-     - 2,182.56 x 1,375.92 um (3,003,028 um2)
+     - 2,183.04 x 1,375.92 um (3,003,688 um2)
      - about 10 um of margin on each side, on the row grid
-   * - core and die from the mended RTL
-     - 4,506 sites by 358 rows, 2,162.88 x 1,353.24 um; die 2,183.04 x
-       1,375.92 um (3,003,688 um2); 53.0% of 406,478 um2 of cells
-     - the widest core that the die limit of 3,004,000 um2 allows at 358
-       rows; sized at 53% the core was two sites wider and the die over it
 
 The macros keep 10 um halos and at least 40 um between each other. The two
 rows of line buffers leave a 90 um channel for their address, write and
@@ -516,8 +511,8 @@ middle of its registers: core_clk at (881.8, 602.6) um with 2,234 sinks,
 axi_clk at (1,571.0, 707.0) um with 219 sinks, 72 of them clock gates. The
 branches below the clock gates are built first, so the gates are driven
 early, and each gate drives one buffer, which stands beside the gate where
-the tree builder put it over 40 um away (since the layout of the mended
-RTL, as in the grade and the compact derivative). Trunk buffers ahead of the core
+the tree builder put it over 40 um away, as in the grade and the compact
+derivative. Trunk buffers ahead of the core
 tap bring the two trees' mean arrivals within 2 ps. On the routed layout
 sign-off reads 1.76 ns of core latency, 1.86 ns of AXI latency, 0.16 ns of
 skew and 53 ps of clock-pin slew (``runs/signoff_1.rst``).
@@ -707,13 +702,15 @@ ECO room
 --------
 
 Revision B changes the modulator loop of both lanes and adds one register
-bit. Revision A therefore aims to keep 2 ns of setup slack on the loop at
-the slow corner (2.01 ns after placement, ``runs/place_2.rst``; 1.79 ns on
-the routed layout of the mended RTL, where the ECO still closed), places 42
-spare cells beside the modulator, 42 beside the register file and 42 beside
-the counters, keeps
-the placement density around the modulator below the average (24% against
-28%), and reserves MODULATION_CONTROL bit 1.
+bit. Revision A therefore keeps at least 2 ns of setup slack on the loop at
+the slow corner, places 42 spare cells beside the modulator, 42 beside the
+register file and 42 beside the counters, keeps the placement density
+around the modulator below the average (24% against 28%), and reserves
+MODULATION_CONTROL bit 1. The loop has 2.01 ns after placement
+(``runs/place_2.rst``) and 1.93 ns on the routed layout in the flow's
+final report (mend-1, rebuilt byte for byte in signoff-30), which misses
+the 2 ns; ``signoff/pending`` lists it (eco-room), and revision B's ECO
+closes on it.
 
 The ECO (``flow/eco.tcl``, ``make eco``) runs on revision A's routed
 database. It compares the layout's logic with the netlist that synthesis
@@ -722,17 +719,16 @@ adds only the logic that differs: pixel 0's clamp is cut in at layout nets
 that already carry the unclamped function, and pixel 1's cone is copied.
 The clamp register is a spare scan flop beside the modulator, renamed, in
 scan chain 4 and on the axi_clk tree. It joins the leaf of its scan
-neighbour, or, where that neighbour lies over 100 um away (312 um on the
-layout of the mended RTL), the net above the leaf buffer, whose stronger
+neighbour, or, where that neighbour lies over 100 um away (312 um on
+revision A's layout), the net above the leaf buffer, whose stronger
 driver keeps the long wire within the clock slew limit. Repair then buffers and
 resizes only the cells of the modulator loop and the patch, the touched
 nets are routed again, and fill and the views follow. Macros, clock tree,
 power grid and pins stay as they are, and ``make eco-unchanged`` compares
 them with revision A. The ECO takes spares from the modulator and
 register-file groups alone, and leaves the counters' group to a metal
-change. On the layout of the mended RTL it took four spare gates of the
-modulator group besides the clamp's flop; the rest of the patch is new
-cells.
+change. It takes four spare gates of the modulator group besides the
+clamp's flop; the rest of the patch is new cells.
 
 Revision C: metal-only ECO
 --------------------------
@@ -780,10 +776,10 @@ the distances are Manhattan, from cell centre to that point.
      - 49 to 151
      - 121 to 247
 
-The counters' group was added with the layout of the mended RTL. Before it,
-the taps of both changes lay 450 to 800 um from the nearest spares, and a
-drive-1 tap (a nand3_1 read-data net, a nor2_1 qualifier) did not carry
-that far within the 1.0 ns transition limit.
+The counters' group serves revision C's taps. Without it they lie 450 to
+800 um from the nearest spares, and a drive-1 tap (a nand3_1 read-data
+net, a nor2_1 qualifier) does not carry that far within the 1.0 ns
+transition limit.
 
 All gates are of drive 1. At the slow corner, with an input slew of
 0.33 ns, the limit of 1.0 ns of transition is reached at these loads:
@@ -824,8 +820,8 @@ and stops if a tap is not what it expects:
   event. Where one gate serves both the count and FRAMING_ERROR, its
   output must read 1 while the event is low, so its gated form is that
   output ORed with the full count, and its count loads take that form, the
-  inverter among them from the tap after it (the count enable). On the
-  layout of the mended RTL no gate serves both;
+  inverter among them from the tap after it (the count enable). On
+  revision B's routed layout no gate serves both;
 - the CONFIG select and its qualifier, by function: each net in the cones
   of read-data bits 2, 5 and 9 that depends on the AXI slave's word
   address, access kind and state alone is evaluated over every value of
@@ -1094,16 +1090,21 @@ the derivative's own layout (``signoff/feed/milksnake_compact.toml``).
 The trunks follow revision A's plan and rule: sg13g2_buf_16 at most
 450 um apart on twice the width and spacing, east along the modulator
 strip, north in the channel beside the exposure tables, and east to a tap
-in the middle of each clock's registers: core_clk at (844.8, 594.9) um,
-axi_clk at (997.5, 611.4) um, five buffers each. The templates' registers
+in the middle of each clock's registers: core_clk at (856.2, 592.8) um,
+axi_clk at (996.0, 615.0) um, five buffers each. The templates' registers
 spread over about 1,100 um, so the trees below their clock gates get a
 buffer beside each gate that drives one buffer far away, and the tree nets
 that the global route's estimate reads over 0.15 ns are split
-(``flow/clock_split.tcl``), which keeps every tree pin under 0.2 ns.
+(``flow/clock_split.tcl``), which keeps every tree pin under 0.2 ns. The
+template trees toggle only when a template is written, so once they stand
+their 170 nets lose the tree builder's non-default rule of about twice the
+spacing; with it, 23 of them passed the south-west corner of the east
+column of line buffers, where the corridor's traffic meets the band's, and
+the global route left gcell edges over the reduced capacity there
+(``runs/mend_2.rst``).
 
 The modulator and register-file groups of 42 spares stay, with the
-counters' group of 42 that revision A gained with the mended RTL, and 24 more,
-one sg13g2_inv_1, mux2_1 and buf_2 at each of eight points about 300 um
+counters' group of 42, and 24 more, one sg13g2_inv_1, mux2_1 and buf_2 at each of eight points about 300 um
 apart, run east along the modulator strip, north beside the exposure
 tables and along the middle band to the register file
 (``make compact-spare-report``).
@@ -1327,15 +1328,17 @@ repair, since scan_en now reaches 38 more gates; holds the taps' sink
 clusters, gates among them, to 150 um across; and splits tree nets above
 0.14 ns in the routes' estimate. runs/lp_trials.rst gives the trials.
 
-Low-power derivative, layout revision 2
----------------------------------------
+Low-power derivative: clock trees and crossing
+----------------------------------------------
 
-Revision 2 is a new layout of the same low-power RTL (``lp/rtl.patch`` as in
-release 1.5) under the same name, outline, pins, grid, locked limits and
-testbench. Release 1.5's layout met its targets, but its clock network drew
-11.50 mW while streaming against 5.24 mW for the compact derivative's
-ungated tree over the same sinks, and its global route left 27 gcell edges
-over the reduced capacity at the ends of the exposure tables.
+The derivative's layout places the trees below the clock gates with their
+registers and carries lane 1's data past lane 0's exposure table at its
+east end, under the same name, outline, pins, grid, locked limits and
+testbench as the compact derivative. The first layout of the derivative
+(release 1.5) drew 11.50 mW in its clock network while streaming, against
+5.24 mW for the compact derivative's ungated tree over the same sinks, and
+its global route left 27 gcell edges over the reduced capacity at the ends
+of the exposure tables; the targets below follow from it.
 
 Measurement
 ~~~~~~~~~~~
@@ -1414,13 +1417,12 @@ cells, which the clock targets rest on. For the registers they miss it by
 4.5% on every layout of the derivative, so once the clock network falls the
 check without the macros no longer holds within 2% (``runs/open_points.rst``).
 
-Revision 2's layout met these targets apart from the clock network's two.
-The layout from the mended RTL (mend-1, ``runs/mend_1.rst``) keeps the same
-settings with two more, the slew margin on the routes and the split of the
-core trunk's tap net. It meets streaming (25.27 mW), the whole run
-(12.35 mW), slew (0.172 ns) and skew (0.524 ns), and misses idle
-(4.31 mW), the clock network while streaming (5.81 mW) and the global route
-afresh (4 edges).
+The final layout (trial mt-24 of ``runs/mend_2.rst``, rebuilt in
+signoff-30) meets the clock network while streaming (5.06 mW), the clock
+network with the registers (14.41 mW), streaming (24.44 mW), the whole run
+(11.89 mW), slew (0.171 ns) and skew (0.486 ns), and misses idle power
+(4.14 mW against 4.0 mW) and the route afresh (one gcell edge over), both
+listed in ``signoff/pending``.
 
 Crossing of the exposure tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1502,9 +1504,24 @@ Wire comes first, sizes second:
    each pin that the tree reaches before the earliest register gets a
    sg13g2_buf_2 in front of it, up to three, which costs the SRAM read
    paths the same time.
+5. The template trees' nets lose the tree builder's non-default rule, as in
+   the compact derivative.
 
 All of it comes ahead of the balance of the two clocks and of hold repair,
-so the repair sees the final tree.
+so the repair sees the final tree. Once the global route stands and the
+slow tree nets are split, every buffer below the gates and then in the
+taps' trees is sized again on the routes, from the leaves up, to the
+smallest that holds 0.14 ns (the split limit) at every pin below it, while
+no clock pin arrives more than 0.05 ns later than before or, on a branch
+that arrives early, later than 0.05 ns under the latest arrival
+(``flow/global_route.tcl``). Sized to the limit without that budget, the
+skew rose to 0.70 to 0.82 ns at the slow corner.
+
+The repair on the extracted routes holds every pin to 0.85 ns of slew in
+place of the constraints' 1.0 ns (``flow/route.tcl``), since sign-off reads
+the slow corner's wires with 1.12 times the nominal capacitance: a buf_1
+driving 670 um along the north register channel read 0.911 ns in the flow
+and 1.024 ns in sign-off before it.
 
 No gate is removed. A gate that costs more than it saves, both phases
 weighted by their durations and without macros, is listed in the record as

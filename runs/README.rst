@@ -415,6 +415,36 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - as mend-1
      - 0
      - not recorded
+   * - `ct-1, ct-2, mt-1 to mt-24 <mend_2.rst>`_
+     - trials of the compact and low-power derivatives to GDS with the own clock-tree check and the phase
+       measurement; ct-2 taken for the compact derivative, mt-24 (mt-18 with the routes' slew limit) for
+       the low-power derivative
+     - 1.000 (ct-2) and 0.793 (mt-24), flow
+     - 0
+     - 0.102 and 0.100 (flow, fast)
+     - 0 (ct-2) and 1 edge, route afresh (mt-24)
+     - 0
+     - not recorded
+   * - `elec-1 to elec-3, signoff-29, record-1 <mend_2.rst>`_
+     - sign-off's slack and electrical checks on mt-18 and two repairs of its routes (1.024 ns of slew
+       on one net, then none); make signoff at 3d986b5 (the low-power whole run failed on that slew and
+       its record); the low-power derivative's whole sign-off with ``--record`` on mt-24, SIGNOFF PASS
+     - 0.738 (record-1)
+     - 0
+     - 0.009 (record-1)
+     - as the trials
+     - 0
+     - 535,894 (record-1)
+   * - `signoff-30, release-9 <mend_2.rst>`_
+     - make signoff from a clean checkout of 94d813f: all six rebuilt byte for byte, each whole sign-off
+       SIGNOFF PASS, own checks as in the README; the release runs of all six
+     - 0.033, 1.109, 0.243, 0.243, 0.928 and 0.738 (grade, A, B, C, compact, low-power)
+     - 0
+     - 0.055, 0.082, 0.082, 0.082, 0.068 and 0.009
+     - as mend-1 and the trials
+     - 0
+     - not recorded
+
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. ``mend_1_layout.png`` shows
 revision A of mend-1 (signoff-24), and ``mend_1_metal_layout.png`` revision C of mend-1 with only the
@@ -427,6 +457,7 @@ compact derivative of signoff-16, ``milksnake_compact_placed.png`` and ``milksna
 (in ``compact_place_2.rst``) its placement and global route. ``milksnake_lp_1_5_layout.png`` (in
 ``lp.rst``) shows the low-power derivative of signoff-18, and ``milksnake_lp_layout.png`` and
 ``lp_2_branches.png`` (in ``lp_2.rst``) its layout revision 2 of signoff-20 and the clock nets below its
-gates; ``lp_tree_1.png`` the latter for release 1.5's layout. The layouts of the grade and both
-derivatives from mend-1 are not drawn. The open and weak points
+gates; ``lp_tree_1.png`` the latter for release 1.5's layout. ``mend_2_lp_layout.png`` and ``mend_2_compact_congestion.png`` (in ``mend_2.rst``) show the low-power
+derivative's final layout (mt-24) and the compact derivative's global route congestion (ct-2). The
+grade's layout from mend-1 and the compact derivative's final layout are not drawn. The open and weak points
 of the released configurations are listed in ``open_points.rst``.

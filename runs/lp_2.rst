@@ -2,8 +2,8 @@ lp-2: the low-power derivative's layout revision 2
 ==================================================
 
 Revision 2 is a new layout of the low-power derivative's RTL (``lp/rtl.patch`` as in release 1.5), with the
-trees below the clock gates placed with their registers (doc/plan.rst, section "Low-power derivative, layout
-revision 2"). This record sets it beside the compact derivative and release 1.5's layout, row for row as in
+trees below the clock gates placed with their registers (doc/plan.rst, section "Low-power derivative: clock
+trees and crossing"). This record sets it beside the compact derivative and release 1.5's layout, row for row as in
 ``lp.rst``. Runs:
 
 - signoff-16 and signoff-18: the compact derivative's and release 1.5's whole sign-offs with ``--record``

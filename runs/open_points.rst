@@ -7,9 +7,8 @@ shows it. The README keeps a short list and points here.
 Timing margins
 --------------
 
-- The grade's SRAM reads close by useful skew alone, with little margin: on the layout of the mended
-  RTL, sign-off setup +0.033 ns at the line buffer's tag RAM read, with 0.520 ns of the 0.6 ns skew
-  over registers and SRAM clock pins (signoff-23, ``mend_1.rst``), after the flow's skew budget was
+- The grade's SRAM reads close by useful skew alone, with little margin: sign-off setup +0.033 ns at the line buffer's tag RAM read, with 0.520 ns of the 0.6 ns skew
+  over registers and SRAM clock pins (signoff-23, ``mend_1.rst``, and signoff-30), after the flow's skew budget was
   raised to 0.50 ns and its read margin to 0.25 ns; with 0.48 ns and 0.2 ns it read -0.005 ns. The
   skew budget is set in the flow's estimate and calibrated against the extraction that sign-off and
   the own check read, so any change to the grade's flow must be judged on the routed layout. The
@@ -17,25 +16,33 @@ Timing margins
 - Revision B's ECO leaves the modulator loop little setup slack at sign-off (mend-1: 0.448 ns in the
   flow, +0.243 ns in sign-off, signoff-25), and that slack follows the base's placement more than the base's
   own loop slack: over the bases tried with the mended RTL it ranged from 0.003 to 0.500 ns in the flow,
-  and sign-off read 0.19 ns below the flow. Revision A's loop keeps 1.93 ns in the flow, under the
-  plan's aim of 2 ns.
+  and sign-off read 0.19 ns below the flow. Revision A's loop keeps 1.93 ns in the flow (mend-1), a miss
+  of the 2 ns that the plan keeps for the ECO, listed in ``signoff/pending`` (eco-room): a new base
+  layout would need revisions B and C laid out again, and a base held at 3.2 ns on the loop gave an ECO
+  of 308 cells, over its 300 (``mend_1.rst``).
+- The low-power derivative's hold slack at sign-off is +0.009 ns at the fast corner, at the address
+  input of the third tone RAM from the stream's buffer address register (signoff-30), where the flow's
+  extraction reads +0.100 ns; the layout before it read +0.055 ns (signoff-28). The SRAM clock lag
+  clocks the SRAMs later than the registers that drive them, which takes from the hold of their
+  inputs; the path was not analysed further.
 
 Routing
 -------
 
-- The compact derivative's global route leaves 6 gcell edges, 1 to 3 tracks over the reduced capacity,
-  at the south-west corner of the east line-buffer column, where the template registers' gated clock
-  trees turn into the band (mend-1; the layout before the mend had none). A corner of low placement
-  density there left 6. Detailed routing is clean.
+- The low-power derivative's global route afresh leaves 1 gcell edge one track over a capacity of 4, at
+  (1,260.0, 921.6) um in the register channel of the line buffers (mt-24, ``mend_2.rst``), against
+  none in the plan; detailed routing is clean. It is listed in ``signoff/pending`` (lp-global-route).
+  The compact derivative's route has none (ct-2).
 
 Compact derivative
 ------------------
 
-- Power rose to 24.37 mW from revision A's 24.09 mW and the wire by 3%, where the plan expected both
-  to fall: the templates spread by window bit as in revision A, and the trees below their clock gates
-  took more buffers (clock power +0.30 mW) to keep the 0.2 ns slew (signoff-16, ``compact.rst``).
+- Power is 24.35 mW against revision A's 24.00 mW and the wire 4% longer (signoff-30), where the plan
+  expected both to fall. On the derivative's first layout (signoff-16, ``compact.rst``) the cause was
+  found in the templates, which spread by window bit as in revision A, and in the trees below their
+  clock gates, which took more buffers (clock power +0.30 mW there) to keep the 0.2 ns slew.
 - Two tree nets stay over 0.15 ns in the global route's estimate after all five rounds of splitting;
-  the extraction reads them under the 0.2 ns limit (worst tree pin 0.181 ns at the slow corner), so the
+  the extraction reads them under the 0.2 ns limit (worst tree pin 0.190 ns at the slow corner, ct-2), so the
   margin rests on the difference between the estimate and the extraction (``compact_place_2.rst``).
 - The channel beside the exposure tables is the one region over the placer's density, 0.607 on
   4,819 um2; it holds the clock trunks' buffers (``compact_place_2.rst``).
@@ -56,31 +63,26 @@ Low-power derivative
   (+9.8%, lp-4). Sign-off's macro figure is not linear in the window (+71.8% on revision 2), and neither is
   its register figure (+3.0% on the compact layout, -4.5% on both low-power layouts), while the clock network
   and the other cells agree within 0.1%. ``make phase-power-check`` stays failing and out of ``make
-  signoff``. The check without the macro group, which stood in (1.9% and 1.8%, at most 2%), reads 2.3% on
-  revision 2, whose smaller clock network no longer hides the register figure, and fails: ``make
-  lp-phase-power`` exits 1 at 786fb74. The phase figures of revision 2 are given with that caveat.
-- The low-power derivative's layout from the mended RTL leaves 4 gcell edges over the reduced capacity in
-  its global route afresh, at the same south-west corner of the east line-buffer column (mend-1). Layout
-  revision 2's global route afresh left 2 gcell edges one track over the reduced capacity (r2-25, the
-  layout of signoff-20): one at the mouth of the channel east of lane 0's exposure table, (820.8, 158.4) um,
-  and one in the corridor at the south-west corner of the east line-buffer column, (1152.0, 734.4) um; the
-  tightest area reads 102%. Detailed routing is clean and sign-off passes. The channel east of lane 0's
-  table holds 189 tracks at the reduced capacity and carries 175 to 190 nets, about 115 of them lane 0's own
-  interpolation between its corner registers by the banks and its lerps in the strip; the 20 um channel at
-  the west end holds 63 and carries about 41 nets of the west edge's ports, scan and table writes before any
-  of lane 1's. Twelve trials on the crossing (r2-5 to r2-27, ``lp_trials.rst``) moved the last edges
-  between the two ends and the corridor. A wider channel beside lane 0's lower banks, a change of the macro
-  placement with its own review, was not made. Release 1.5's layout left 27 edges.
-- Layout revision 2's clock network draws 5.350 mW while streaming against the target of 5.24 mW, the
-  compact derivative's ungated tree, and 14.701 mW with the registers against 14.67 mW (lp-4); alike
-  layouts scattered by about 4% (r2-17 to r2-29). What remains lies in the 565 cells below the core gates
-  (3.37 mW with the gates), the taps' trees (1.92 mW, both phases) and the trunks (0.25 mW); the resize to
-  0.12 ns in place of 0.10 ns (r2-28, r2-29) saved 0.2 mW but broke the skew.
-- The SRAM clock lag that brought revision 2's skew to 0.301 ns puts 20 sg13g2_buf_2 in front of the 15
-  SRAM clock pins, so the SRAM read paths lose the same time: sign-off's worst setup path is now a line
-  buffer read (u_tone_ram_0 A_DOUT[48] to tone_capture_q[48], +0.730 ns; release 1.5 +0.951 ns). The SRAM
-  read-data load rose from 16.0 to 37.5 fF (limit 64 fF), with lane 1's capture registers held in the
-  channel's region rather than by their pins alone.
+  signoff``. The check without the macro group, which stood in (1.9% and 1.8%, at most 2%), reads 2.2% on
+  the final layout (mt-24; 13.054 against 11.888 mW with the macros, +9.8%), whose smaller clock network no
+  longer hides the register figure (-4.4%), and ``make lp-phase-power`` fails; tried again with sign-off
+  1.6d in signoff-30, with the same figures. It is listed in ``signoff/pending`` (lp-phase-power), and the
+  phase figures are given with that caveat.
+- Idle power is 4.14 mW against the 4.0 mW target (mt-24, ``mend_2.rst``; layout revision 2 read 3.91
+  mW), listed in ``signoff/pending`` (lp-idle-power). The rise lies in the core tap's tree, which toggles in
+  both phases: its tap sits where the placement puts it, and the tree carries 38.3 mm of wire and 128 cells
+  against revision 2's 31.2 mm and 115. Sizing the trees again on the global routes took idle from 4.31 to
+  4.14 mW and the clock network while streaming from 5.81 to 5.06 mW before the skew limit bound. Smaller
+  trunk buffers before the taps (mt-13, mt-20), the tree stage's own tap resize at 0.12 ns (mt-22) and
+  fewer clones (mt-21, mt-23: 3.83 and 3.96 mW idle) each broke the insertion, the slew or the skew.
+- The clock network while streaming (5.06 mW, target 5.24 mW) and with the registers (14.41 mW, target
+  14.67 mW) meet their targets by 0.18 and 0.26 mW (mt-24); alike layouts scattered by about 4% (r2-17 to
+  r2-29), so a layout of its own could miss them.
+- The SRAM clock lag puts sg13g2_buf_2 cells in front of the 15 SRAM clock pins, so the SRAM read paths
+  lose the same time; on layout revision 2 sign-off's worst setup path was a line buffer read (+0.730 ns;
+  release 1.5 +0.951 ns), and on the final layout it is lane 1's width carry (+0.738 ns, record-1 of
+  ``mend_2.rst``). The SRAM read-data load is 36.3 fF (limit 64 fF; release 1.5 16.0 fF, mt-24), with
+  lane 1's capture registers held in the channel's region rather than by their pins alone.
 - The project's proof of revision 2's final netlist folds each clone into a buffer on its original's gated
   clock first, since the equivalence tool finds no partner for a clone's latch and ends without an answer
   (``tools/README.rst``). A clone is folded only where its clock, enable and test enable trace back to its
@@ -89,7 +91,7 @@ Low-power derivative
   pin, the compact derivative's tree below its trunk, and the register saving from all of the Liberty groups
   of a register's clock pin, which reproduces the measured register figures; with the held state's group
   alone the savings are about two thirds, and still no gate of revision 2 costs more than it saves.
-- In sign-off's draw on the mended low-power RTL (signoff-28), ``exposure_held_q`` without reset survives
+- In sign-off's draw on the low-power RTL (signoff-28), ``exposure_held_q`` without reset survives
   as well as the two below and ``!axi_toggle`` inverted; 27 of 30 and 19 of 20 are caught.
 - Two mutants of the low-power RTL survive in sign-off's draw. ``bank_held_next`` stuck at 0 in the
   curve banks' skip only costs reads, which no output shows; ``make lp-sram-reads``, which holds each curve
@@ -104,15 +106,15 @@ Low-power derivative
 ECOs and spares
 ---------------
 
-- Revision B's ECO takes its spares from the modulator and register-file groups; on the layout of the
-  mended RTL the clamp's spare flop lies 312 um from the nearest axi_clk flop, so the clamp joins the
+- Revision B's ECO takes its spares from the modulator and register-file groups; on revision
+  A's layout the clamp's spare flop lies 312 um from the nearest axi_clk flop, so the clamp joins the
   net above that flop's leaf buffer, one buffer stage earlier than the registers it sits among in
   function (mend-1).
 - Revision C's proof bad case with the count gating undone ends with no answer (exit 2, a failure of
   the proof) rather than a counterexample, because the difference lies 65,536 events from reset
   (metal-1).
 - Revision C's taps and CONFIG select are found by function on whatever synthesis made of revision B,
-  and the edit stops where no net matches; on the mended RTL's layout its qualifier is a buf_2 686 um
+  and the edit stops where no net matches; on revision B's layout its qualifier is a buf_2 686 um
   from the counters' spares (0.36 ns of slew), the longest net of the patch (mend-1).
 
 Verification

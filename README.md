@@ -9,7 +9,7 @@ in IHP SG13G2 at 118 MHz, with a 140 MHz speed grade, a compact
 derivative in 20% less die and a low-power derivative of that, 15 SRAM
 macros and an AXI4-Lite port for its tables and registers.
 
-![routed layout of revision A from the mended RTL](runs/mend_1_layout.png)
+![routed layout of revision A](runs/mend_1_layout.png)
 
 Revision A is the design as built by the flow. Revision B adds a residual
 clamp as a functional ECO on revision A's routed layout, and revision C
@@ -20,21 +20,21 @@ laid out anew at 7.142 ns on the same floorplan. The compact derivative
 of at most 2,400,000 um2 (`runs/compact.rst`). The low-power derivative
 (`milksnake_lp`) is the compact derivative with clock gates and skipped
 SRAM reads added by a patch to a copy of revision A's RTL, with the same
-outputs on every cycle (`runs/lp.rst`); its layout revision 2 places the
-clock trees below the gates with their registers (`runs/lp_2.rst`). All six
-were laid out again from the RTL with the reset mend (`runs/mend_1.rst`),
-and the figures below are of those layouts. `doc/plan.rst` describes each,
-and `doc/interface.rst` gives the ports and registers.
+outputs on every cycle (`runs/lp.rst`); its clock trees lie below the gates
+with their registers (`runs/lp_2.rst`). The RTL of all six holds the reset
+mend (`runs/mend_1.rst`), and the compact and low-power layouts are those of
+`runs/mend_2.rst`. `doc/plan.rst` describes each, and `doc/interface.rst`
+gives the ports and registers.
 
 ## Targets and results
 
-Each figure names its run. signoff-23 to signoff-28 are the whole
-sign-offs with `--record` of the grade, revisions A, B and C, and the
-compact and low-power derivatives, laid out from the mended RTL, and
-mend-1 their flow (`runs/mend_1.rst`); the other runs are listed in
-`runs/README.rst`. Slack is sign-off's, with its own extraction, 5% OCV
-and 250 ps of setup uncertainty, at the slow corner (1.08 V, 125 C) for
-setup and the fast corner for hold.
+Each figure names its run. signoff-30 is one `make signoff` from a clean
+checkout of 94d813f, which rebuilt all six layouts and ran each whole
+sign-off and the own checks (`runs/mend_2.rst`); mend-1 and mend-2 are the
+flows of the layouts (`runs/mend_1.rst`, `runs/mend_2.rst`), and the other
+runs are listed in `runs/README.rst`. Slack is sign-off's, with its own
+extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
+(1.08 V, 125 C) for setup and the fast corner for hold.
 
 | target | specification | revision A | revision B | revision C | 140 MHz grade | compact | low-power | run |
 |---|---|---|---|---|---|---|---|---|
@@ -43,45 +43,42 @@ setup and the fast corner for hold.
 | ERROR_COUNT past 65,535 framing errors; CONFIG[11:8] REVISION | revision C: holds at 0xFFFF; reads 2 | wraps; 0 | wraps; 0 | 0xFFFF; 2 | wraps; 0 | wraps; 0 | wraps; 0 | bench `test=counters` of each revision |
 | counter events of pairs transferred before a core reset | all kept | kept | kept | kept | kept | kept | kept | bench `test=reset_events` (24 points) of each RTL |
 | table macro inputs and read data from registers the core reset clears asynchronously | none | none | none | none | none | none | none | own table-inputs-check, each final netlist |
-| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-24, -25, -26, -23, -27, -28 |
-| setup slack | >= 0 | +1.109 ns | +0.243 ns | +0.243 ns | +0.033 ns | +0.896 ns | +0.701 ns | signoff-24, -25, -26, -23, -27, -28 |
-| hold slack, both modes | >= 0 | +0.082 ns | +0.082 ns | +0.082 ns | +0.055 ns | +0.046 ns | +0.055 ns | signoff-24, -25, -26, -23, -27, -28 |
-| modulator loop, setup slack | >= 0 (2 ns kept for revision B) | 1.93 ns (flow) | 0.448 ns (flow), 0.243 ns (sign-off) | as revision B (not touched) | 0.94 ns (flow) | 2.20 ns (flow) | 1.78 ns (flow) | mend-1, signoff-25 |
+| core clock period | 8.474 ns (118 MHz); 7.142 ns (140 MHz) for the grade | 8.474 ns | 8.474 ns | 8.474 ns | 7.142 ns | 8.474 ns | 8.474 ns | signoff-30 |
+| setup slack | >= 0 | +1.109 ns | +0.243 ns | +0.243 ns | +0.033 ns | +0.928 ns | +0.738 ns | signoff-30 |
+| hold slack, both modes | >= 0 | +0.082 ns | +0.082 ns | +0.082 ns | +0.055 ns | +0.068 ns | +0.009 ns | signoff-30 |
+| modulator loop, setup slack | >= 0; revision A keeps 2 ns for revision B's ECO | 1.93 ns (flow), missed | 0.448 ns (flow), 0.243 ns (sign-off) | as revision B (not touched) | 0.94 ns (flow) | 2.20 ns (flow) | 1.55 ns (flow) | mend-1, mend-2, signoff-30 |
 | SRAM reads at 140 MHz | >= 0 | | | | +0.042 ns (512x32, flow), sign-off setup as above |  |  | mend-1 |
-| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 229 (210 added, 19 moved; 93 removed, 53 resized) | 0 (5 spare gates taken, 17 nets rerouted) |  | |  | signoff-25, -26 |
-| core clock insertion | <= 3.0 ns | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.72 ns (registers), 1.83 ns (latest pin, own check) | 1.76 ns (registers), 2.00 ns (latest pin, own check) | 2.06 ns (registers), 2.51 ns (latest pin, own check) | signoff-24, -25, -26, -23, -27, -28; own clock-tree-check |
-| clock skew, registers | <= 0.6 ns | 0.150 ns | 0.258 ns | 0.258 ns | 0.152 ns | 0.318 ns | 0.500 ns | signoff-24, -25, -26, -23, -27, -28 |
-| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.299 ns | 0.301 ns | 0.301 ns | 0.520 ns (SRAM advance included) | 0.520 ns | 0.524 ns (SRAM clock lag included) | own clock-tree-check, each corner's RC |
-| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.157 ns (slow) | 0.164 ns (slow) | 0.164 ns (slow) | 0.152 ns (slow) | 0.181 ns (slow) | 0.172 ns (slow) | own clock-tree-check, each corner's RC |
-| SRAM read-data load, slow corner | <= 64 fF | 13.3 fF | 13.3 fF | 13.3 fF | 8.1 fF | 12.1 fF | 31.5 fF | own clock-tree-check |
+| ECO size | <= 300 cells added or moved (B); none added, removed, resized or moved (C) | | 229 (210 added, 19 moved; 93 removed, 53 resized) | 0 (5 spare gates taken, 17 nets rerouted) |  | |  | signoff-30 |
+| core clock insertion | <= 3.0 ns | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.69 ns (registers), 1.84 ns (latest pin, own check) | 1.72 ns (registers), 1.83 ns (latest pin, own check) | 1.76 ns (registers), 2.00 ns (latest pin, own check) | 2.15 ns (registers), 2.50 ns (latest pin, own check) | signoff-30; own clock-tree-check |
+| clock skew, registers | <= 0.6 ns | 0.150 ns | 0.258 ns | 0.258 ns | 0.152 ns | 0.319 ns | 0.463 ns | signoff-30 |
+| clock skew, registers and SRAM clock pins, slow | <= 0.6 ns | 0.299 ns | 0.301 ns | 0.301 ns | 0.520 ns (SRAM advance included) | 0.525 ns | 0.486 ns (SRAM clock lag included) | own clock-tree-check, each corner's RC |
+| clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.157 ns (slow) | 0.164 ns (slow) | 0.164 ns (slow) | 0.152 ns (slow) | 0.190 ns (slow) | 0.171 ns (slow) | own clock-tree-check, each corner's RC |
+| SRAM read-data load, slow corner | <= 64 fF | 13.3 fF | 13.3 fF | 13.3 fF | 8.1 fF | 12.1 fF | 36.3 fF | own clock-tree-check |
 | TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | 39, all 6 um | 39, all 6 um | own gds-check |
-| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 0 | 6 edges (1 to 3 over), detailed routing clean | 4 edges (route afresh), detailed routing clean | mend-1 |
+| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 0 | 0 | 1 edge one track over (route afresh), detailed routing clean; missed | mend-1 (A, grade), mend-2 |
 | utilization at floorplan | 53%; 66.5% for the compact derivative, the low-power derivative's own | 53.0% (core fixed by the die limit) | same layout | same layout | 52.9% | 66.5% (its own aim 66.5%) | 66.2% (its own aim 66.2%) | check-floorplan, compact-check-floorplan, lp-check-floorplan |
-| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.9 x 1,353.2 um (1.598:1), die 3,003,688 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-24, -25, -26, -23, -27, -28 |
-| size | 30,000 cells planned, 60,000 ceiling | 22,971 synthesized, 30,260 placed | 22,994 synthesized, 30,377 placed | 22,953 synthesized, 30,377 placed | 23,059 synthesized, 30,176 placed | 22,971 synthesized, 30,365 placed | 21,929 synthesized, 30,415 placed | signoff-24, -25, -26, -23, -27, -28 |
-| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.086% | 0.086% | 0.086% | 0.143% | 0.137% | 0.085% | signoff-24, -25, -26, -23, -27, -28 |
-| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.0 mW | 24.0 mW | 24.0 mW | 29.5 mW (7.142 ns) | 24.3 mW | 12.3 mW | signoff-24, -25, -26, -23, -27, -28 |
-| power by phase: idle (table loading), streaming | low-power streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.35 mW, 45.77 mW | 4.31 mW (-77%), 25.27 mW (-45%) | power-2, lp-5 (`make phase-power`) |
+| outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.9 x 1,353.2 um (1.598:1), die 3,003,688 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-30 |
+| size | 30,000 cells planned, 60,000 ceiling | 22,971 synthesized, 30,260 placed | 22,994 synthesized, 30,377 placed | 22,953 synthesized, 30,377 placed | 23,059 synthesized, 30,176 placed | 22,971 synthesized, 30,349 placed | 21,929 synthesized, 30,247 placed | signoff-30 |
+| static IR drop, fed at the chip's TopVia2 crossings placed worst | <= 3% per rail | 0.086% | 0.086% | 0.086% | 0.143% | 0.137% | 0.085% | signoff-30 |
+| power, mean over the workload run at each configuration's own period, 56% of which is table loading while idle | recorded; <= 18.3 mW for the low-power derivative | 24.0 mW | 24.0 mW | 24.0 mW | 29.5 mW (7.142 ns) | 24.4 mW | 11.9 mW | signoff-30 |
+| power by phase: idle (table loading), streaming | low-power: idle <= 4.0 mW, streaming >= 10% under the compact derivative's | not measured | not measured | not measured | not measured | 18.39 mW, 45.79 mW | 4.14 mW (idle missed), 24.44 mW (-47%) | ct-2, mt-24 (`make compact-phase-power`, `make lp-phase-power`) |
+| low-power clock network while streaming; with the registers | <= 5.24 mW; <= 14.67 mW | | | | | | 5.06 mW; 14.41 mW | mt-24 |
 | SRAM reads per streaming cycle, all 15 macros | | 9.98 (revision A's RTL before the mend) | | | | 9.98 (before the mend) | 4.16 | power-1, lp-sram-reads of mend-1 |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-24, -25, -26, -23, -27, -28 |
-| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-24, -25, -26, -23, -27, -28 |
-| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | signoff-24, -25, -26, -23, -27, -28 |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | signoff-30 |
+| line and branch coverage | >= 90% | 99.7%, 99.2% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.2% | 99.7%, 99.2% | 99.7%, 98.1% | signoff-30 |
+| mutants caught, standard draw | >= 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | signoff-30 |
 | mutants caught, seeds 1 to 5, worst draw | >= 26 of 30 and 14 of 20 | not run on the mended RTL (26 of 30, 15 of 20 before it) | as revision A | as revision A | as revision A | not run | not run | mutants-1 |
 
 ## Status
 
-The reset mend is commit ca085c1 with its tests (6dd7a8d): counter events
-of pairs transferred before a core reset are kept, and no register that
-the core reset clears asynchronously drives a table macro's inputs or the
-read-back through logic; the interface and the plan state the scheme
-(Clocks and resets). All six configurations were laid out again from the
-mended RTL (revisions B and C as ECOs on the new bases), and each whole
-sign-off with `--record` gave SIGNOFF PASS: signoff-23 (grade), -24
-(revision A), -25 (revision B), -26 (revision C), -27 (compact) and -28
-(low-power), at commit 47e9814 and, for the low-power derivative, d32ffc6
-(`runs/mend_1.rst`). Each configuration's own checks passed with every
-bad case failing, apart from the low-power derivative's phase consistency
-check (below). Their final DEFs are
+The design is not signed off. One `make signoff` from a clean checkout of
+94d813f (signoff-30) rebuilt all six layouts byte for byte, gave SIGNOFF
+PASS in each whole sign-off, and ran every own check with its bad cases:
+110 passed and one failed, `make lp-phase-power`, which `signoff/pending`
+lists (`runs/mend_2.rst`). The release runs (`signoff run signoff/NAME.toml --release`,
+release-9) gave SIGNOFF PASS for all six in that build, and `make handoff`
+wrote all six sets of views (`build/handoff/`). The hand-off and the release
+are taken from these layouts, with the misses below listed. The final DEFs are
 
 | configuration | final DEF md5 |
 |---|---|
@@ -89,49 +86,53 @@ check (below). Their final DEFs are
 | revision B | 19bfe9385a146bbc6383bf558114e314 |
 | revision C | a7d7abfa11a1529deadf54bcdec2bef0 |
 | 140 MHz grade | 272c766075997b165d4ec3ad21959835 |
-| compact | eeba44dba9b28e85cc771f2140043987 |
-| low-power | fad59102f7ffcfd858b6c9a2b286cda2 |
+| compact | 78994baf62235dc46c327158eadaba59 |
+| low-power | 78cf67de3a6c2b9c7b2446f3c6494c7b |
 
-No `make signoff` from a clean checkout and no release run were made on
-these layouts, so no release is closed here. Releases 1.0 to 1.5 and the
-low-power derivative's layout revision 2 (`runs/release_1_5.rst`,
-`runs/release_1_6.rst`) hold the RTL before the mend and rebuild from
-their own commits. Continuous integration passed 43 of 43 steps, its lanes
-in 669 s, at 7999cee with an empty HOME (and in 822 s at d32ffc6, beside
-a sign-off run); later commits change only this README.
+`signoff/pending` lists each miss with its figure:
+
+- lp-phase-power, tool: sign-off's power over the whole workload run is
+  not the mean of its idle and streaming windows for the macros (+71.9%)
+  and the registers (-4.4%), so the own check without the macros reads
+  2.2% against its 2% and fails (tried again with sign-off 1.6d in
+  signoff-30);
+- lp-idle-power: the low-power derivative idles at 4.14 mW against the
+  4.0 mW target, the best of the attempts that keeps every clock limit
+  (mt-24);
+- lp-global-route: the low-power derivative's global route afresh leaves
+  one gcell edge one track over the reduced capacity (mt-24); detailed
+  routing is clean;
+- eco-room: revision A's modulator loop keeps 1.93 ns of setup slack in the
+  flow (mend-1) against the 2 ns that the plan keeps for revision B's ECO.
+
+Releases 1.0 to 1.5 and the low-power derivative's layout revision 2
+(`runs/release_1_5.rst`, `runs/release_1_6.rst`) hold the RTL before the
+reset mend and rebuild from their own commits. Continuous integration
+passed 43 of 43 steps, its lanes in 832 s, on a clean clone of 94d813f
+with an empty HOME. Commits after 94d813f change only the documents and run records.
 
 Closed: revisions A and B (release 1.0), the 140 MHz grade (release 1.1),
 revision C (release 1.2), the mutant answers, the IR drop at the chip's
 feed points and CI in lanes (release 1.3), the compact derivative
-(release 1.4), the low-power derivative (release 1.5), its layout revision
-2's clock trees and proofs after the tree (`runs/lp_2.rst`), and the reset
-mend in all six configurations, with its testbench sweep and the table
-inputs check.
+(release 1.4), the low-power derivative (release 1.5), its clock trees
+below the gates and proofs after the tree (`runs/lp_2.rst`), the reset
+mend in all six configurations with its testbench sweep and the table
+inputs check (`runs/mend_1.rst`), and, on the layouts of `runs/mend_2.rst`,
+the compact derivative's global route (no edge over), the low-power
+derivative's clock network while streaming (5.06 mW, target 5.24 mW) and
+with its registers (14.41 mW, target 14.67 mW).
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
-- a clean rebuild with `make signoff` and the release runs of the mended
-  layouts (`make handoff` wrote all six sets of views);
-- the low-power derivative on its layout from the mended RTL: idle
-  4.31 mW against the 4.0 mW target of layout revision 2, the clock
-  network while streaming 5.81 mW against 5.24 mW, skew 0.524 ns; its
-  global route afresh leaves 4 gcell edges over the reduced capacity;
-- the compact derivative's global route leaves 6 gcell edges over the
-  reduced capacity at the south-west corner of the east line-buffer
-  column, where its layout before the mend had none; detailed routing is
-  clean;
-- tool: sign-off's power over the whole run is not the mean of its
-  windows for the macros (+71.9%) and the registers (-4.5% on the
-  low-power layouts); the check without the macros that stood in reads
-  2.2% on the low-power derivative against its 2%, and fails (`make
-  lp-phase-power`);
-- the compact derivative's power (24.3 mW) and wire length came out above
+- the four rows of `signoff/pending` above;
+- the low-power derivative's hold slack at sign-off is +0.009 ns (at a
+  tone RAM's address input, fast corner), where the flow reads +0.100 ns;
+- the compact derivative's power (24.4 mW, signoff-30) and wire length came out above
   revision A's (24.0 mW), where the plan expected them to fall;
 - the grade's SRAM reads close by useful skew with little margin (setup
   +0.033 ns, 0.520 of 0.6 ns skew);
-- revision B's modulator loop keeps +0.243 ns of setup slack at sign-off,
-  and revision A's loop 1.93 ns against the plan's aim of 2 ns; the ECO's
-  result follows the base's placement;
+- revision B's modulator loop keeps +0.243 ns of setup slack at sign-off;
+  the ECO's result follows the base's placement;
 - mutant survivors: `!axi_toggle` inverted in sign-off's draws on the
   mended RTL, not analysed further, and those of `runs/mutants_1.rst`;
   the seeds 1 to 5 and `make bench-timing-shifts` were not run on the
