@@ -137,3 +137,11 @@ Verification
 - The interface timings are moved by one cycle only by ``make bench-timing-shifts``, which is outside
   CI; it runs on each release's RTL and bench (bench-shifts-2, ``release_1_4.rst``).
 - The upper bound of 8 s_axi_aclk cycles on table refusals after a reset is not tested.
+
+Flow
+----
+
+- ``hook`` in ``flow/common.tcl`` prints a line and goes on where the layout tool has no step of that name,
+  so a hook that went missing, the route check among them, would be skipped with a line in the log rather
+  than stop the flow. Every hook that the flow calls is defined in ``tools/layout_hooks.tcl`` (read at
+  765a231), so none is skipped today.
