@@ -560,5 +560,5 @@ sets of views to ``build/handoff/``, each corner's timing view in a session of i
    * - low-power
      - df3fc550fe1a717c3e56a51dab85083d
 
-The sign-off command passes the release with ``signoff/pending`` holding its four rows; the requirements'
+signoff-30 and release-9 close release 1.7 at 94d813f. The sign-off command passes the release with ``signoff/pending`` holding its four rows; the requirements'
 bar is stricter, and the README says that the design is not signed off.

@@ -77,8 +77,8 @@ PASS in each whole sign-off, and ran every own check with its bad cases:
 110 passed and one failed, `make lp-phase-power`, which `signoff/pending`
 lists (`runs/mend_2.rst`). The release runs (`signoff run signoff/NAME.toml --release`,
 release-9) gave SIGNOFF PASS for all six in that build, and `make handoff`
-wrote all six sets of views (`build/handoff/`). The hand-off and the release
-are taken from these layouts, with the misses below listed. The final DEFs are
+wrote all six sets of views (`build/handoff/`): release 1.7 is 94d813f,
+taken with the misses below listed. The final DEFs are
 
 | configuration | final DEF md5 |
 |---|---|
@@ -117,10 +117,10 @@ feed points and CI in lanes (release 1.3), the compact derivative
 (release 1.4), the low-power derivative (release 1.5), its clock trees
 below the gates and proofs after the tree (`runs/lp_2.rst`), the reset
 mend in all six configurations with its testbench sweep and the table
-inputs check (`runs/mend_1.rst`), and, on the layouts of `runs/mend_2.rst`,
-the compact derivative's global route (no edge over), the low-power
-derivative's clock network while streaming (5.06 mW, target 5.24 mW) and
-with its registers (14.41 mW, target 14.67 mW).
+inputs check (`runs/mend_1.rst`), and, on the layouts of release 1.7
+(`runs/mend_2.rst`), the compact derivative's global route (no edge over),
+the low-power derivative's clock network while streaming (5.06 mW, target
+5.24 mW) and with its registers (14.41 mW, target 14.67 mW).
 
 Open, with the figures and causes in `runs/open_points.rst`:
 
