@@ -444,6 +444,15 @@ the standard-cell area without fill and without the 15 macros (1,143,582 um2).
      - as mend-1 and the trials
      - 0
      - not recorded
+   * - `gr-1 <mend_2.rst>`_
+     - the low-power derivative's global route from an empty build folder at 25e4bb7, to read the depth
+       of the route afresh's remaining edge: two tracks over a capacity of 4
+     - 0.772 (flow, slow, global route)
+     - 0
+     - 0.076 (flow, fast, global route)
+     - 1 edge two tracks over, route afresh
+     - not run
+     - not recorded
 
 The layout picture ``milksnake_placed.png`` shows place-2, and ``milksnake_layout.png`` shows the
 routed layout of closure-1, which is revision A of signoff-4 and signoff-6. ``mend_1_layout.png`` shows

@@ -400,7 +400,7 @@ idle and 4.70 mW of clock network while streaming, but one clock pin at 0.203 ns
 parts under 15 joined, 3.959 mW idle, but 0.641 ns of skew). The
 best idle figure that keeps every limit is mt-18's 4.137 mW, against the 4.0 mW target; the cause is the
 core tap's tree that the placement gives, which carries 7 mm more wire than revision 2's. It stays listed
-in ``signoff/pending`` (lp-idle-power), with the route afresh's remaining edge (lp-global-route), one over
+in ``signoff/pending`` (lp-idle-power), with the route afresh's remaining edge (lp-global-route), two over
 a capacity of 4 at (1,260.0, 921.6) um in the register channel of the line buffers.
 
 Sign-off's electrical check (``signoff run signoff/milksnake_lp.toml --only slack,electrical``) on
@@ -562,3 +562,17 @@ sets of views to ``build/handoff/``, each corner's timing view in a session of i
 
 signoff-30 and release-9 close release 1.7 at 94d813f. The sign-off command passes the release with ``signoff/pending`` holding its four rows; the requirements'
 bar is stricter, and the README says that the design is not signed off.
+
+Depth of the route afresh's remaining edge (gr-1)
+--------------------------------------------------
+
+The documents of 25e4bb7 gave the low-power derivative's remaining route-afresh edge as one track over
+the reduced capacity. gr-1 ran ``make lp-global-route NUM_THREADS=14`` on a checkout of 25e4bb7 with an
+empty build folder; its global-route DEF is 02978b5f, mt-24's. The router's log of the route afresh ends
+with 2 tracks of overflow on 1 gcell edge, and ``build/lp/reports/global_route_afresh_congestion.rpt``
+holds one entry: vertical congestion at (1,260.0, 921.6) to (1,267.2, 928.8) um, capacity 4, usage 6,
+congestion 2. So the edge carries 6 routes against a capacity of 4: two tracks over. The README,
+``signoff/pending`` (lp-global-route), ``open_points.rst`` and the paragraph above now say two. The same
+stage's first route, before the route afresh, ends with 2 tracks of overflow on 2 edges, one each. gr-1
+did not run the detailed route; the count of edges (1), its place and the clean detailed route are as
+mt-24 and signoff-30 recorded them.

@@ -29,7 +29,7 @@ Timing margins
 Routing
 -------
 
-- The low-power derivative's global route afresh leaves 1 gcell edge one track over a capacity of 4, at
+- The low-power derivative's global route afresh leaves 1 gcell edge two tracks over a capacity of 4, at
   (1,260.0, 921.6) um in the register channel of the line buffers (mt-24, ``mend_2.rst``), against
   none in the plan; detailed routing is clean. It is listed in ``signoff/pending`` (lp-global-route).
   The compact derivative's route has none (ct-2).

@@ -55,7 +55,7 @@ extraction, 5% OCV and 250 ps of setup uncertainty, at the slow corner
 | clock-path slew, every tree pin, every corner | <= 0.2 ns | 0.157 ns (slow) | 0.164 ns (slow) | 0.164 ns (slow) | 0.152 ns (slow) | 0.190 ns (slow) | 0.171 ns (slow) | own clock-tree-check, each corner's RC |
 | SRAM read-data load, slow corner | <= 64 fF | 13.3 fF | 13.3 fF | 13.3 fF | 8.1 fF | 12.1 fF | 36.3 fF | own clock-tree-check |
 | TopMetal1 supply shapes and pins | >= 1.9 um (TopVia2 with enclosure) | 44, all 6 um | 44, all 6 um | 44, all 6 um | 44, all 6 um | 39, all 6 um | 39, all 6 um | own gds-check |
-| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 0 | 0 | 1 edge one track over (route afresh), detailed routing clean; missed | mend-1 (A, grade), mend-2 |
+| global routing | no edge over reduced capacity | 0 | not rerouted globally | incremental, touched nets only | 0 | 0 | 1 edge two tracks over (route afresh), detailed routing clean; missed | mend-1 (A, grade), mend-2, gr-1 (low-power depth) |
 | utilization at floorplan | 53%; 66.5% for the compact derivative, the low-power derivative's own | 53.0% (core fixed by the die limit) | same layout | same layout | 52.9% | 66.5% (its own aim 66.5%) | 66.2% (its own aim 66.2%) | check-floorplan, compact-check-floorplan, lp-check-floorplan |
 | outline | near 1.6:1, die <= 3,004,000 um2; <= 2,400,000 um2 for the compact and low-power derivatives | core 2,162.9 x 1,353.2 um (1.598:1), die 3,003,688 um2 | same | same | same | core 1,938.7 x 1,202.0 um (1.613:1), die 2,399,080 um2 (its limit 2,400,000) | as the compact derivative | signoff-30 |
 | size | 30,000 cells planned, 60,000 ceiling | 22,971 synthesized, 30,260 placed | 22,994 synthesized, 30,377 placed | 22,953 synthesized, 30,377 placed | 23,059 synthesized, 30,176 placed | 22,971 synthesized, 30,349 placed | 21,929 synthesized, 30,247 placed | signoff-30 |
@@ -100,7 +100,7 @@ taken with the misses below listed. The final DEFs are
   4.0 mW target, the best of the attempts that keeps every clock limit
   (mt-24);
 - lp-global-route: the low-power derivative's global route afresh leaves
-  one gcell edge one track over the reduced capacity (mt-24); detailed
+  one gcell edge two tracks over the reduced capacity (mt-24); detailed
   routing is clean;
 - eco-room: revision A's modulator loop keeps 1.93 ns of setup slack in the
   flow (mend-1) against the 2 ns that the plan keeps for revision B's ECO.
